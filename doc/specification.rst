@@ -1,0 +1,251 @@
+Stowe-CSC specification
+=======================
+
+Stowe-CSC screens one 2,048-pixel detector module of a pushbroom
+imager for cloud. Every pixel is calibrated, classified by a decision
+tree and a small network, cleaned by a 3x3 erosion and a 5x5 dilation,
+and counted into 64x64 tiles whose records tell the compressor which
+tiles to drop. The block runs on one clock, ``clk``, at 115 MHz
+(8.695 ns) on IHP SG13G2 and is laid out flat as one level,
+``stowe_csc``. What is seen at its ports and registers is specified in
+the Stowe-CSC interface document; this document gives the design
+behind it, its floorplan and its clocking.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingress
+     - ``ingress``
+     - beat decoder, column, line and strip state, window, credit,
+       configuration bus, read responses
+   * - coefficient banks A, B
+     - ``coef_bank``, ``coef_prefetch``, ``secded_encode``,
+       ``secded_decode``, ``sram_512x64``
+     - four 512x64 macros each, two-column read-ahead, SEC-DED, staging
+       and read-back registers
+   * - calibration
+     - ``calibration``
+     - gain and offset for four bands, clamp
+   * - feature unit
+     - ``features``
+     - differences, normalized-difference tests, network features,
+       test registers
+   * - decision tree
+     - ``decision_tree``
+     - five levels, node and leaf registers
+   * - network
+     - ``network``
+     - ``HIDDEN_UNITS`` hidden units, four outputs, argmax, weight
+       registers
+   * - classifier
+     - ``classifier``
+     - tree and network side by side, final class
+   * - morphology
+     - ``morphology``, ``sram_256x32``
+     - input queue, line and strip slots, erosion, dilation, two line
+       buffers
+   * - tile statistics
+     - ``tile_stats``
+     - 32 tile counters, completion, record queue, read-response order
+   * - output streams
+     - ``class_out``, ``tile_out``
+     - unfiltered and cleaned queues, beat assembly, tile stream
+   * - memory test
+     - ``march_bist``
+     - March C- over all ten macros through their BIST ports
+   * - clock control
+     - ``clock_ctrl``, ``clock_mux``, ``clock_gate``, ``reset_sync``
+     - clock mux, root gates, reset synchronizer
+
+``stowe_csc`` joins them. The SRAMs, clock gates, the clock mux and the
+reset synchronizer are reached only through their wrappers.
+
+Pipeline
+--------
+
+Stages are counted in clock edges from the edge ``0`` at which a beat
+is accepted. Every stage register is named ``sN_...`` after its edge.
+The pipeline from the ingress to the classifier never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - unit
+   * - 0
+     - ``s0``: beat, column and flags
+     - ingress
+   * - 1 to 3
+     - ``s1`` to ``s3``: two multiply stages, offset and clamp
+     - calibration
+   * - 4, 5
+     - ``s4``, ``s5``: differences and products, comparisons and
+       features
+     - feature unit
+   * - 6 to 10
+     - ``s6`` to ``s10``: tree levels 1 to 5; network products, sums,
+       activation, output layer, argmax
+     - classifier
+   * - 11
+     - ``s11``: final class
+     - classifier
+   * - 12
+     - unfiltered queue and morphology input queue
+     - output streams, morphology
+   * - 13
+     - ``cls_data`` register, ``cls_valid`` high
+     - output streams
+
+This gives an unfiltered latency of 13 cycles against the limit of 16.
+
+Each stage carries a 17-bit sideband with the token beside its data:
+
+.. list-table:: Sideband ``sb``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - column
+   * - 11
+     - sol
+   * - 12
+     - eol
+   * - 13
+     - sos
+   * - 14
+     - eos
+   * - 15
+     - marker: no pixel; with eos set, ends the open line and strip
+   * - 16
+     - ECC double error of the column's words (set by calibration)
+
+A token is either a kept pixel or a marker. The ingress issues a marker
+for CONTROL bit 0 and for a strip start while a strip is open. Markers
+pass through the pipeline untouched and go only to the morphology.
+
+Flow control
+~~~~~~~~~~~~
+
+Both queues at edge 12 hold 16 entries. The ingress counts the tokens
+in stages ``s0`` to ``s11`` and accepts a pixel only if the unfiltered
+queue has room for every pixel in flight plus this one, and the
+morphology input queue for every token in flight plus this one. The
+output units report their free entries (``unf_space``,
+``morph_space``), which may lag by a cycle, so the count stays safe.
+
+The morphology is decoupled from the pixel pipeline by its input
+queue. It runs one slot a cycle at most: a slot is a pixel, a padding
+pixel, one of the three end-of-line slots after every line, or a slot
+of the three zero lines after every strip. It stops while the cleaned
+queue is full or while the tile counter that its next cleaned pixel
+reaches still holds a record that has not been queued. Its input queue
+then fills and the ingress stops accepting pixels. Nothing in front of
+the morphology waits for a line that has not arrived, so the flow
+cannot deadlock.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+The ingress applies a write one cycle after accepting it, with
+``cfg_we``, ``cfg_addr[15:0]`` and ``cfg_wdata[31:0]`` for one cycle.
+Every unit keeps its own registers and decodes its own addresses. For a
+read the ingress holds ``cfg_addr`` and pulses ``cfg_re``; every unit
+drives ``*_rdata[31:0]`` and ``*_rhit`` for that address from its
+registers, and the ingress captures their OR on the next edge. Units
+that hold strip settings copy them on ``strip_start``, a pulse from the
+ingress when a strip starts and everything behind it is idle.
+
+Memories
+--------
+
+Every SRAM sits in a wrapper (``sram_512x64``, ``sram_256x32``) that
+owns the flip-flops in front of the macro, the macro's clock gate and
+the register that captures its read data.
+
+.. list-table:: Wrapper timing
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - t
+     - the unit presents ``req``, ``we``, ``addr`` and ``wdata`` during
+       the cycle before
+   * - t
+     - the wrapper's input flip-flops take them; the macro's clock gate
+       opens
+   * - t+1
+     - the macro reads or writes
+   * - t+3
+     - ``rdata`` is captured, and ``rdata_valid`` is high in the
+       following cycle
+
+The path from the macro's clock to the capture register is a two-cycle
+path. It holds because the wrapper never accesses its macro on two
+consecutive cycles and the capture register loads only two edges after
+the access. The wrapper asserts both in simulation. Clock to
+``A_DOUT`` is 6.42 ns on the 512x64 macro and 5.13 ns on the 256x32 at
+the slow corner, against 8.695 ns less 0.26 ns of uncertainty and the
+5% derate, which leaves no room for a single-cycle read through the
+bank's multiplexer.
+
+The input flip-flops have no reset, so a reset cannot change the
+address or data in the macro's setup and hold window. ``A_MEN`` is
+high only on cycles that read or write, and the macro's clock gate
+opens on the same condition. ``A_DLY`` is tied high and both bit masks
+are all ones. ``A_BIST_EN`` changes only with two free cycles on either
+side. In ``shift`` mode every macro enable is low because the requests
+come from registers that are held in reset.
+
+The wrapper also compares read data in BIST mode: the expected value is
+one background bit repeated over the word, and a mismatch sets a sticky
+fail flag that ``bist_clear`` resets.
+
+Clocks, gating and reset
+------------------------
+
+``clock_ctrl`` selects ``scan_clk`` with ``test_mode`` in a
+``clock_mux`` and drives the always-on branch ``clk_core``. Five root
+gates hang from it, beside the clock entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root gate
+     - branch
+   * - ``gclk_cal``
+     - coefficient banks, calibration
+   * - ``gclk_cls``
+     - feature unit, classifier
+   * - ``gclk_morph``
+     - morphology
+   * - ``gclk_out``
+     - tile statistics, output streams
+   * - ``gclk_bist``
+     - memory test
+
+The ingress, the configuration registers of every unit and the clock
+control stay on ``clk_core``. Every configuration register bank,
+every pipeline stage, every tile counter, every macro clock and the
+ingress capture register has its own gate below that. All gates are
+``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on the test
+enable.
+
+Each root enable is one flip-flop on ``clk_core`` whose output goes
+straight to its gate. It is set from registered state, one cycle
+ahead: the unit's own busy state, and the work that the unit in front
+of it will hand over within the next two edges. The ingress knows all
+pipeline work in advance from its token count. The east units register
+their busy state where they are, so that it has a full cycle to cross
+to the gates at the west end.
+
+``reset_sync`` samples ``rst_n`` in two flip-flops and drives the
+internal reset for assertion and release alike, so a reset never
+starts in the middle of a cycle. ``test_mode`` bypasses it.
