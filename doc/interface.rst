@@ -140,9 +140,11 @@ line is open. A pixel beat is handled as follows, in this order.
    the line and then the strip.
 
 A line that ends with fewer than ``W`` pixels is completed with padding
-pixels, which have class 0 and produce no unfiltered output. Writing 1
-to ``CONTROL`` bit 0 ends an open line and an open strip, as an eol and
-eos would.
+pixels, which have class 0 and produce no unfiltered output. The next
+pixel then waits until the padding has been processed, so a short line
+costs about ``W`` cycles of ``pix_ready`` low but adds nothing to the
+latency of later pixels. Writing 1 to ``CONTROL`` bit 0 ends an open
+line and an open strip, as an eol and eos would.
 
 Processing
 ----------
@@ -283,8 +285,8 @@ halves of one beat.
    * - 31:21
      - column
 
-``tile_data`` carries tile records and read responses, told apart by
-bits 1:0.
+A half whose valid bit is 0 is all zeros. ``tile_data`` carries tile
+records and read responses, told apart by bits 1:0.
 
 .. list-table:: Tile record (bits 1:0 = 0)
    :header-rows: 1
@@ -294,7 +296,7 @@ bits 1:0.
    * - 2
      - drop
    * - 3
-     - strip end: the tile row was closed by the end of the strip
+     - strip end: the tile's last row is the last row of the strip
    * - 15:8
      - tile row in the strip, modulo 256
    * - 20:16
@@ -322,17 +324,19 @@ bits 1:0.
 
 Tile records leave in order of tile row and then tile column. A read
 response carries the register value at the moment its read was
-accepted, after every earlier write. It leaves after every tile record
-that was complete when the read was accepted. Its order against
-records completed later is free. One read is outstanding at a time: a
-read beat waits while the previous response has not left.
+accepted, after every earlier write and every earlier pixel. It never
+overtakes a tile record whose tile's last cleaned code left the block
+before the read was accepted. Otherwise its order against tile records
+is free. One read is outstanding at a time: a read beat waits while the
+previous response has not left.
 
 Registers
 ---------
 
 Addresses are word addresses. Unlisted addresses answer reads with
-status 1, and writes to them or to read-only registers are ignored. All
-registers take their reset value on every reset.
+status 1, and writes to them or to read-only registers are ignored.
+Write-only registers read as 0 with status 0, and so do unused bits of
+every register. All registers take their reset value on every reset.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +469,7 @@ registers take their reset value on every reset.
      - COEF_READ_LOW
      - R
      - 0
-     - bits 31:0 of the word read
+     - bits 31:0 of the word read, as stored, without correction
    * - 0x0106
      - COEF_READ_HIGH
      - R
@@ -482,7 +486,8 @@ registers take their reset value on every reset.
      - 0
      - bits 1:0 state (0 never run, 2 done, 3 refused), bit 2 pass,
        bits 12:3 fail flags of coef_a0 to coef_a3, coef_b0 to coef_b3,
-       linebuf_class, linebuf_mask
+       linebuf_class, linebuf_mask. A refused start changes only bits
+       1:0.
 
 ``S`` and ``W`` are taken as ``S = 8 * WIN_START[10:3]`` and
 ``W = min(max(8 * WIN_WIDTH[11:3], 8), 2048 - S)``.
@@ -493,7 +498,10 @@ When settings take effect
 Every register write is applied in stream order. A write beat is
 accepted only when no earlier pixel is still in the calibration,
 feature or classifier stages, so every pixel accepted before a write
-uses the old values and every pixel after it the new ones.
+uses the old values and every pixel after it the new ones. After a
+COEF_READ_ADDR write the next beat waits until COEF_READ_LOW and
+COEF_READ_HIGH hold the word. A read of ECC_CORRECTED, ECC_DOUBLE or
+FRAME_ERRORS counts every pixel accepted before it.
 
 WIN_START, WIN_WIDTH, CLOUD_CLASSES and DROP_THRESHOLD read back at
 once, but the block uses the values that they hold when a strip
@@ -531,23 +539,28 @@ Every pixel accepted after a commit uses the new word, including pixels
 of the next two columns whose words had already been read ahead. The
 block refetches such words before it accepts the next pixel, so
 ``pix_ready`` can stay low for up to ten cycles after a commit, a
-window write or the first beat after reset. A line restarted in the
-middle, or a line that ends without eol, costs the same wait on its
-next sol. Such waits come before acceptance and never add to latency.
+window write, a memory test or the first beat after reset. The read
+ahead wraps from the last column of the window to column ``S``, so full
+lines cost no cycles whether they carry eol or not. A line restarted in
+the middle costs the same wait on its next sol. Such waits come before
+acceptance and never add to latency.
 
 Memory test
 -----------
 
-A write of 1 to BIST_CTRL bit 0 is always accepted. The test starts only
-if no strip is open, every earlier pixel and padding pixel has left the
-morphology, no tile record is waiting and no read response is waiting;
-otherwise BIST_STATUS becomes 3 (refused) and nothing else changes. End
-the strip with eos or CONTROL bit 0 and try again.
+A write of 1 to BIST_CTRL bit 0 waits until every earlier pixel and
+padding pixel has left the morphology, every tile record has been
+queued, every read response has left and no coefficient access is
+under way. It is then accepted. The test starts if no strip is open.
+Otherwise BIST_STATUS bits 1:0 become 3 (refused) and nothing else
+changes: end the strip with eos or CONTROL bit 0 and try again.
 
 While the test runs, ``pix_ready`` stays low. It takes about 10,300
 cycles. It runs March C- on all ten memories at once, at most one
 access to a memory every two cycles, and then sets BIST_STATUS to 2
-with bit 2 high if no fail flag is set. The test leaves every
+with bit 2 high if no fail flag is set. The test draws more power than
+full load, because every memory is accessed every other cycle, so it
+is meant for test at power-up, not during imaging. The test leaves every
 coefficient word at zero, which decodes as a double error, so every
 pixel gets the ECC error flag until its words are loaded again. The
 line buffers need no reload.
@@ -555,20 +568,23 @@ line buffers need no reload.
 Reset
 -----
 
-``rst_n`` is sampled by a two-stage synchronizer in both directions.
-The block enters reset on the second rising edge of ``clk`` at which
-``rst_n`` has been seen low, and leaves it on the second rising edge
-after ``rst_n`` has been seen high again. Hold ``rst_n`` low for at
-least four cycles of ``clk``. A shorter pulse may be ignored.
+``rst_n`` is sampled by a synchronizer on every rising edge of ``clk``.
+Call ``e1`` the first edge at which it is seen low. From the next edge,
+``e2``, ``pix_ready``, ``cls_valid`` and ``tile_valid`` are low, and the
+block enters reset on the edge after that, ``e3``. No transfer happens
+at ``e3`` or while the block is in reset. Transfers up to ``e2``
+complete normally. The block leaves reset on the third edge at which
+``rst_n`` is seen high, and the handshake outputs may rise from the
+edge after that. Hold ``rst_n`` low for at least four cycles of
+``clk``. A shorter pulse is not guaranteed to reset the block.
 
-From the edge that enters reset until the block has left it,
-``pix_ready``, ``cls_valid`` and ``tile_valid`` are low. Transfers in the
-two cycles before that edge complete normally. A reset clears every
-register, every beat in flight and every queued output, and returns
-every register in the map to its reset value. The memories keep their
-contents, except a coefficient word whose write is under way at the
-edge that enters reset: that one word is undefined. After reset the
-first pixel waits until the coefficients of column ``S`` have been read.
+A reset clears every register, every beat in flight and every queued
+output, and returns every register in the map to its reset value. The
+memories keep their contents, except that a COEF_COMMIT accepted within
+eight cycles before ``e3`` may leave its word undefined, and a reset
+during a memory test leaves every memory undefined. After reset the
+first pixel waits until the coefficients of column ``S`` have been
+read.
 
 In scan shift (``test_mode`` high) the synchronizer is bypassed and
 ``rst_n`` acts directly. Hold it high while shifting.
@@ -580,5 +596,8 @@ Pixels of in-order lines back to back are accepted at one every two
 cycles with no gap at line ends. The unfiltered code of a pixel leaves
 at most 16 cycles after the edge that accepted the pixel when
 ``cls_ready`` is high. A cleaned code leaves at most three line periods
-plus 64 cycles after its pixel was accepted. Records and responses are
-held back only by ``tile_ready`` and ``cls_ready``.
+plus 64 cycles after its pixel was accepted, where the line period is
+the time between the acceptance of a pixel and of the pixel one row
+below it, when both ready inputs stay high, lines are closed by eol and
+strips by eos. Records and responses are held back only by
+``tile_ready`` and ``cls_ready``.

@@ -103,7 +103,8 @@ The pipeline from the ingress to the classifier never stalls.
      - ``cls_data`` register, ``cls_valid`` high
      - output streams
 
-This gives an unfiltered latency of 13 cycles against the limit of 16.
+The class beat is transferred at edge 14 when ``cls_ready`` is high,
+which gives an unfiltered latency of 14 cycles against the limit of 16.
 
 Each stage carries a 17-bit sideband with the token beside its data:
 
@@ -123,23 +124,35 @@ Each stage carries a 17-bit sideband with the token beside its data:
    * - 14
      - eos
    * - 15
-     - marker: no pixel; with eos set, ends the open line and strip
+     - marker: no pixel; ends the open line, and with eos set the open
+       strip too
    * - 16
      - ECC double error of the column's words (set by calibration)
 
 A token is either a kept pixel or a marker. The ingress issues a marker
-for CONTROL bit 0 and for a strip start while a strip is open. Markers
-pass through the pipeline untouched and go only to the morphology.
+for CONTROL bit 0, for a strip start while a strip is open, and for a
+sol while a line with fewer than ``W`` pixels is open. Markers pass through the pipeline untouched
+and go only to the morphology.
 
 Flow control
 ~~~~~~~~~~~~
 
 Both queues at edge 12 hold 16 entries. The ingress counts the tokens
-in stages ``s0`` to ``s11`` and accepts a pixel only if the unfiltered
-queue has room for every pixel in flight plus this one, and the
-morphology input queue for every token in flight plus this one. The
-output units report their free entries (``unf_space``,
-``morph_space``), which may lag by a cycle, so the count stays safe.
+in stages ``s0`` to ``s11`` and for one cycle after they leave
+``s11``, and accepts a pixel only if the unfiltered queue has room for
+every pixel so counted plus this one, and the morphology input queue
+for every token so counted plus this one. The output units report their
+free entries (``unf_space``, ``morph_space``) from registers, one cycle
+late, and the extra cycle of counting covers that lag. A marker takes
+credit like a pixel: the beat that causes it waits for room.
+
+After a line that ends short, the ingress holds the next pixel until
+the morphology is idle, so the padding slots never pile up behind later
+pixels and the cleaned latency of those pixels stays bounded. A sol
+that arrives while a line with fewer than ``W`` pixels is open is held
+the same way, behind a marker that ends the open line. A line of ``W``
+pixels is complete without its eol, and the morphology ends it by
+count.
 
 The morphology is decoupled from the pixel pipeline by its input
 queue. It runs one slot a cycle at most: a slot is a pixel, a padding
@@ -201,8 +214,11 @@ address or data in the macro's setup and hold window. ``A_MEN`` is
 high only on cycles that read or write, and the macro's clock gate
 opens on the same condition. ``A_DLY`` is tied high and both bit masks
 are all ones. ``A_BIST_EN`` changes only with two free cycles on either
-side. In ``shift`` mode every macro enable is low because the requests
-come from registers that are held in reset.
+side. The input flip-flops are scan cells and shift random bits, so
+while ``test_mode`` is high the wrapper forces ``A_MEN``,
+``A_BIST_MEN`` and ``A_BIST_EN`` low and keeps the macro's clock gate
+closed (its test enable is tied low). Scan shift therefore never
+reaches a memory.
 
 The wrapper also compares read data in BIST mode: the expected value is
 one background bit repeated over the word, and a mismatch sets a sticky
@@ -246,6 +262,9 @@ pipeline work in advance from its token count. The east units register
 their busy state where they are, so that it has a full cycle to cross
 to the gates at the west end.
 
-``reset_sync`` samples ``rst_n`` in two flip-flops and drives the
-internal reset for assertion and release alike, so a reset never
-starts in the middle of a cycle. ``test_mode`` bypasses it.
+``reset_sync`` samples ``rst_n`` in a chain of three flip-flops. The
+first two are the synchronizer. The second drives ``rst_early_n``,
+which takes the handshake outputs low one cycle ahead, and the third
+drives the internal reset for assertion and release alike, so a reset
+never starts in the middle of a transfer or of a cycle. ``test_mode``
+bypasses the chain.
