@@ -1,0 +1,86 @@
+# Stowe-CSC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PYTHON ?= python3
+THREADS ?= 8
+BUILD := build
+FLOW := $(BUILD)/flow
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC_FLOW := constraints/flow.sdc
+
+# Tools: synthesis, the router and the equivalence check
+include tools/tools.mk
+include tb/sim.mk
+
+# Content stamps: a stage reruns when an input's content changes, not its date
+stamp = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
+$(BUILD)/stamps/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+FORCE:
+
+.PHONY: all cases model-test synth floorplan place picture check-floorplan equiv early bench ci clean
+
+all: place
+
+# Reference model and testbench cases
+cases:
+	$(PYTHON) model/make_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Synthesis
+SYNTH_NETLIST := $(BUILD)/synth/stowe_csc.v
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) constraints/func.sdc tools/tools.mk design.json)
+	@mkdir -p $(dir $@)
+	$(call synthesize,$(RTL_FILES),$@)
+
+# Layout stages, each saved as a database
+FLOW_ENV = FLOW_OUT=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FLOW) FLOW_THREADS=$(THREADS)
+FLOW_COMMON := $(call stamp,flow/common.tcl flow/settings.tcl $(SDC_FLOW))
+
+$(FLOW)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) $(call stamp,flow/floorplan.tcl)
+	@mkdir -p $(FLOW)
+	$(FLOW_ENV) $(ROUTER) flow/floorplan.tcl 2>&1 | tee $(FLOW)/1_floorplan.log
+
+$(FLOW)/2_scan.odb: $(FLOW)/1_floorplan.odb $(FLOW_COMMON) $(call stamp,flow/scan_swap.tcl)
+	$(FLOW_ENV) $(ROUTER) flow/scan_swap.tcl 2>&1 | tee $(FLOW)/2_scan.log
+
+$(FLOW)/3_grid.odb: $(FLOW)/2_scan.odb $(FLOW_COMMON) $(call stamp,flow/power_grid.tcl)
+	$(FLOW_ENV) $(ROUTER) flow/power_grid.tcl 2>&1 | tee $(FLOW)/3_grid.log
+
+$(FLOW)/4_place.odb: $(FLOW)/3_grid.odb $(FLOW_COMMON) $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/report_regions.tcl)
+	$(FLOW_ENV) $(ROUTER) flow/place.tcl 2>&1 | tee $(FLOW)/4_place.log
+
+floorplan: $(FLOW)/1_floorplan.odb
+place: $(FLOW)/4_place.odb
+
+# Picture of the placed layout
+picture: doc/layout_placed.png
+doc/layout_placed.png: $(FLOW)/4_place.odb
+	PICTURE_DEF=$(FLOW)/4_place.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=2.0 PICTURE_NO_ROUTING=1 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# Floorplan and scan targets of the placed design
+check-floorplan: $(FLOW)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/4_place.def --settings flow/settings.tcl
+
+# Placed netlist against the RTL
+equiv: $(FLOW)/4_place.odb
+	$(call prove_equal,$(FLOW)/4_place.def,$(BUILD)/equiv)
+
+# Sign-off checks
+early: $(FLOW)/4_place.odb
+	signoff run signoff/stowe_csc.toml --early $(FLOW)/4_place.def
+
+bench:
+	signoff run signoff/stowe_csc.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,35 @@
+# Placement
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 3_grid
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+set_thread_count $::env(FLOW_THREADS)
+
+# Place once to learn where the flip-flops sit
+global_placement -density $::place_density -pad_left 1 -pad_right 1
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Place again with the chains in
+global_placement -density $::place_density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+
+# Buffer the ports and repair slew, capacitance and fanout
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# Legalize, then repair the long paths as placed
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# Report timing and area as placed
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -digits 3 -format full_clock_expanded
+report_design_area
+source [file join [file dirname [info script]] report_regions.tcl]
+
+save_stage 4_place
