@@ -1,0 +1,838 @@
+`timescale 1ns / 1ps
+
+// Stowe-CSC top-level testbench
+
+module stowe_csc_tb;
+
+  localparam int STIM_DEPTH = 1 << 18;
+  localparam int ENTRY_DEPTH = 1 << 18;
+  localparam int RECORD_DEPTH = 1 << 16;
+  localparam int FIRST_RESET_CYCLES = 8;
+  localparam int STALL_LIMIT = 300_000;
+  localparam int TAIL_CYCLES = 2_000;
+  localparam int QUIET_CYCLES = 256;
+  localparam int PROGRESS_INTERVAL = 20_000;
+  localparam logic [31:0] NO_PIXEL = 32'hFFFF_FFFF;
+
+  // stimulus commands
+  localparam logic [7:0] COMMAND_BEAT = 8'h01;
+  localparam logic [7:0] COMMAND_BEAT_AT = 8'h02;
+  localparam logic [7:0] COMMAND_CLS_READY = 8'h10;
+  localparam logic [7:0] COMMAND_TILE_READY = 8'h11;
+  localparam logic [7:0] COMMAND_RESET = 8'h20;
+  localparam logic [7:0] COMMAND_WAIT = 8'h30;
+  localparam logic [7:0] COMMAND_DRAIN = 8'h31;
+  localparam logic [7:0] COMMAND_MARK = 8'h32;
+
+  // entry kinds
+  localparam logic [7:0] KIND_OUTPUT = 8'h00;
+  localparam logic [7:0] KIND_RESET = 8'h01;
+  localparam logic [7:0] KIND_END = 8'hFF;
+
+  typedef enum logic [2:0] {
+    STATE_FETCH,
+    STATE_BEAT,
+    STATE_WAIT,
+    STATE_RESET,
+    STATE_DRAIN,
+    STATE_END,
+    STATE_TAIL
+  } engine_state_t;
+
+  // design under test
+  logic clk = 1'b0;
+  logic rst_n;
+  logic pix_valid;
+  logic pix_ready;
+  logic [63:0] pix_data;
+  logic cls_valid;
+  logic cls_ready;
+  logic [31:0] cls_data;
+  logic tile_valid;
+  logic tile_ready;
+  logic [63:0] tile_data;
+  logic scan_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  stowe_csc dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .cls_valid(cls_valid),
+    .cls_ready(cls_ready),
+    .cls_data(cls_data),
+    .tile_valid(tile_valid),
+    .tile_ready(tile_ready),
+    .tile_data(tile_data),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case files
+  logic [127:0] stim [STIM_DEPTH];
+  logic [63:0] exp_unf [ENTRY_DEPTH];
+  logic [127:0] exp_clean [ENTRY_DEPTH];
+  logic [71:0] exp_tile [RECORD_DEPTH];
+  logic [71:0] exp_resp [RECORD_DEPTH];
+  logic [31:0] exp_meta [16];
+  int accept_edge [ENTRY_DEPTH];
+
+  string run_name;
+  string case_dir;
+  real period_ns;
+  real low_ns;
+  real high_ns;
+  int line_period;
+  int stim_length;
+  int cycle_bound;
+
+  bit running = 1'b0;
+  bit failed = 1'b0;
+
+  // time and reset
+  int edge_count;
+  int judge_from;
+  int release_edge;
+  int reset_enter;
+  int reset_leave;
+  int reset_first_low;
+  int reset_length;
+  bit reset_by_command;
+  bit marker_pending;
+  int resets_done;
+
+  // command engine
+  engine_state_t engine;
+  int command_index;
+  logic [127:0] command;
+  int beat_earliest;
+  logic [63:0] beat_word;
+  logic [31:0] beat_pixel;
+  int last_accept_edge;
+  int accepted_edge;
+  int wait_until;
+  int tail_until;
+  int quiet_count;
+  int stall_count;
+
+  // ready generators
+  int cls_percent;
+  int tile_percent;
+  logic [31:0] cls_random;
+  logic [31:0] tile_random;
+  bit ready_always_high;
+
+  // output pointers and counts
+  int unf_pointer;
+  int clean_pointer;
+  int tile_pointer;
+  int resp_pointer;
+  int unf_matched;
+  int clean_matched;
+  int tile_matched;
+  int resp_matched;
+  int kept_count;
+  int reads_accepted;
+  int responses_since_reset;
+
+  // protocol history
+  bit cls_stalled;
+  bit tile_stalled;
+  logic [31:0] cls_held;
+  logic [63:0] tile_held;
+
+  // figures
+  int class_latency_max;
+  int class_samples;
+  int clean_excess_max;
+  int clean_samples;
+  int first_pixel_edge;
+  int last_pixel_edge;
+  int pixel_count;
+
+  function automatic int larger(input int a, input int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic logic [31:0] next_random(input logic [31:0] value);
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic logic [31:0] seed_random(input logic [23:0] seed);
+    logic [31:0] value;
+    value = {8'h00, seed} ^ 32'h2545_F491;
+    return (value == 0) ? 32'h1 : value;
+  endfunction
+
+  task automatic fail(input string reason);
+    if (failed) return;
+    failed = 1'b1;
+    running = 1'b0;
+    $display("FAIL at cycle %0d (%0.3f ns): %s", edge_count, $realtime, reason);
+    $display("matched %0d unfiltered, %0d cleaned, %0d tile records, %0d responses; command %0d of %0d",
+             unf_matched, clean_matched, tile_matched, resp_matched, command_index, stim_length);
+    $display("BENCH FAIL");
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic open_check(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    $fclose(descriptor);
+  endtask
+
+  task automatic check_length(input string name, input int found, input int expected);
+    if (found < 0)
+      fail($sformatf("%s has no end entry", name));
+    else if (found != expected)
+      fail($sformatf("%s has %0d entries before its end, exp_meta gives %0d", name, found, expected));
+  endtask
+
+  task automatic load_cases();
+    int found;
+
+    foreach (exp_meta[i]) exp_meta[i] = 32'h0;
+    open_check({case_dir, "exp_meta.hex"});
+    open_check({case_dir, "stim.hex"});
+    open_check({case_dir, "exp_unf.hex"});
+    open_check({case_dir, "exp_clean.hex"});
+    open_check({case_dir, "exp_tile.hex"});
+    open_check({case_dir, "exp_resp.hex"});
+    if (failed) return;
+
+    $readmemh({case_dir, "exp_meta.hex"}, exp_meta);
+    line_period = int'(exp_meta[0]);
+    for (int i = 1; i <= 4; i++)
+      if (exp_meta[i] >= ENTRY_DEPTH || (i >= 3 && exp_meta[i] >= RECORD_DEPTH)) begin
+        fail($sformatf("exp_meta entry %0d (%0d) exceeds the testbench arrays", i, exp_meta[i]));
+        return;
+      end
+
+    $readmemh({case_dir, "stim.hex"}, stim);
+    $readmemh({case_dir, "exp_unf.hex"}, exp_unf);
+    $readmemh({case_dir, "exp_clean.hex"}, exp_clean);
+    $readmemh({case_dir, "exp_tile.hex"}, exp_tile);
+    $readmemh({case_dir, "exp_resp.hex"}, exp_resp);
+
+    // locate the end of every file
+    stim_length = -1;
+    for (int i = 0; i < STIM_DEPTH; i++)
+      if (stim[i][127:120] == KIND_END) begin
+        stim_length = i;
+        break;
+      end
+    if (stim_length < 0) begin
+      fail($sformatf("stim has no end command within %0d commands", STIM_DEPTH));
+      return;
+    end
+
+    found = -1;
+    for (int i = 0; i < ENTRY_DEPTH; i++)
+      if (exp_unf[i][63:56] == KIND_END) begin
+        found = i;
+        break;
+      end
+    check_length("exp_unf", found, int'(exp_meta[1]));
+
+    found = -1;
+    for (int i = 0; i < ENTRY_DEPTH; i++)
+      if (exp_clean[i][127:120] == KIND_END) begin
+        found = i;
+        break;
+      end
+    check_length("exp_clean", found, int'(exp_meta[2]));
+
+    found = -1;
+    for (int i = 0; i < RECORD_DEPTH; i++)
+      if (exp_tile[i][71:64] == KIND_END) begin
+        found = i;
+        break;
+      end
+    check_length("exp_tile", found, int'(exp_meta[3]));
+
+    found = -1;
+    for (int i = 0; i < RECORD_DEPTH; i++)
+      if (exp_resp[i][71:64] == KIND_END) begin
+        found = i;
+        break;
+      end
+    check_length("exp_resp", found, int'(exp_meta[4]));
+  endtask
+
+  // Estimate the run length from the stimulus, then allow three times that
+  // plus room for memory tests and refetch waits that the stimulus does not show.
+  task automatic estimate_bound();
+    int estimate;
+    logic [127:0] entry;
+    estimate = 0;
+    for (int i = 0; i < stim_length; i++) begin
+      entry = stim[i];
+      case (entry[127:120])
+        COMMAND_BEAT: estimate += larger(int'(entry[119:96]), 2) + 12;
+        COMMAND_BEAT_AT: estimate = larger(estimate, int'(entry[119:96])) + 12;
+        COMMAND_RESET: estimate += int'(entry[119:96]) + int'(entry[71:64]) + 12;
+        COMMAND_WAIT: estimate += int'(entry[119:96]);
+        COMMAND_DRAIN: estimate += 20_000;
+        default: estimate += 1;
+      endcase
+    end
+    cycle_bound = 3 * estimate + 500_000;
+  endtask
+
+  // Step past the next reset entry of every stream
+  task automatic skip_to_reset_entries();
+    while (exp_unf[unf_pointer][63:56] == KIND_OUTPUT) unf_pointer++;
+    while (exp_clean[clean_pointer][127:120] == KIND_OUTPUT) clean_pointer++;
+    while (exp_tile[tile_pointer][71:64] == KIND_OUTPUT) tile_pointer++;
+    while (exp_resp[resp_pointer][71:64] == KIND_OUTPUT) resp_pointer++;
+
+    if (exp_unf[unf_pointer][63:56] != KIND_RESET)
+      fail($sformatf("exp_unf has no reset entry for reset %0d", resets_done + 1));
+    else if (exp_clean[clean_pointer][127:120] != KIND_RESET)
+      fail($sformatf("exp_clean has no reset entry for reset %0d", resets_done + 1));
+    else if (exp_tile[tile_pointer][71:64] != KIND_RESET)
+      fail($sformatf("exp_tile has no reset entry for reset %0d", resets_done + 1));
+    else if (exp_resp[resp_pointer][71:64] != KIND_RESET)
+      fail($sformatf("exp_resp has no reset entry for reset %0d", resets_done + 1));
+    if (failed) return;
+
+    unf_pointer++;
+    clean_pointer++;
+    tile_pointer++;
+    resp_pointer++;
+    kept_count = 0;
+    reads_accepted = 0;
+    responses_since_reset = 0;
+    resets_done++;
+    marker_pending = 1'b0;
+  endtask
+
+  function automatic string entry_state(input logic [7:0] kind);
+    if (kind == KIND_END) return "after the last expected entry";
+    if (kind == KIND_RESET) return "beyond the entries expected before the reset";
+    return $sformatf("with unknown entry kind %02h", kind);
+  endfunction
+
+  task automatic check_unfiltered(input logic [15:0] code, input int transfer_edge);
+    logic [63:0] entry;
+    logic [31:0] pixel;
+    entry = exp_unf[unf_pointer];
+    if (entry[63:56] != KIND_OUTPUT) begin
+      fail($sformatf("unfiltered code %04h arrived %s (exp_unf entry %0d)",
+                     code, entry_state(entry[63:56]), unf_pointer));
+      return;
+    end
+    if (entry[15:0] !== code) begin
+      fail($sformatf("unfiltered code mismatch at exp_unf entry %0d (pixel %0d): expected %04h, got %04h",
+                     unf_pointer, entry[47:16], entry[15:0], code));
+      return;
+    end
+    pixel = entry[47:16];
+    if (pixel < kept_count) begin
+      class_latency_max = larger(class_latency_max, transfer_edge - accept_edge[pixel]);
+      class_samples++;
+    end
+    unf_pointer++;
+    unf_matched++;
+  endtask
+
+  task automatic check_cleaned(input logic [15:0] code, input int transfer_edge);
+    logic [127:0] entry;
+    logic [31:0] pixel;
+    logic [31:0] below;
+    int three_lines;
+    entry = exp_clean[clean_pointer];
+    if (entry[127:120] != KIND_OUTPUT) begin
+      fail($sformatf("cleaned code %04h arrived %s (exp_clean entry %0d)",
+                     code, entry_state(entry[127:120]), clean_pointer));
+      return;
+    end
+    if (entry[15:0] !== code) begin
+      fail($sformatf("cleaned code mismatch at exp_clean entry %0d (pixel %0d): expected %04h, got %04h",
+                     clean_pointer, $signed(entry[47:16]), entry[15:0], code));
+      return;
+    end
+    clean_pointer++;
+    clean_matched++;
+
+    // measure against three line periods
+    pixel = entry[47:16];
+    below = entry[79:48];
+    if (pixel == NO_PIXEL || pixel >= kept_count) return;
+    if (below != NO_PIXEL) begin
+      if (below >= kept_count) return;
+      three_lines = accept_edge[below] - accept_edge[pixel];
+    end else if (line_period != 0) begin
+      three_lines = 3 * line_period;
+    end else begin
+      return;
+    end
+    if (clean_samples == 0 || transfer_edge - accept_edge[pixel] - three_lines > clean_excess_max)
+      clean_excess_max = transfer_edge - accept_edge[pixel] - three_lines;
+    clean_samples++;
+  endtask
+
+  task automatic check_tile(input logic [63:0] word);
+    logic [71:0] entry;
+    if (word[1:0] == 2'd0) begin
+      entry = exp_tile[tile_pointer];
+      if (entry[71:64] != KIND_OUTPUT)
+        fail($sformatf("tile record %016h arrived %s (exp_tile entry %0d)",
+                       word, entry_state(entry[71:64]), tile_pointer));
+      else if (entry[63:0] !== word)
+        fail($sformatf("tile record mismatch at exp_tile entry %0d: expected %016h, got %016h",
+                       tile_pointer, entry[63:0], word));
+      tile_pointer++;
+      tile_matched++;
+    end else if (word[1:0] == 2'd1) begin
+      entry = exp_resp[resp_pointer];
+      if (entry[71:64] != KIND_OUTPUT)
+        fail($sformatf("read response %016h arrived %s (exp_resp entry %0d)",
+                       word, entry_state(entry[71:64]), resp_pointer));
+      else if (entry[63:0] !== word)
+        fail($sformatf("read response mismatch at exp_resp entry %0d: expected %016h, got %016h",
+                       resp_pointer, entry[63:0], word));
+      resp_pointer++;
+      resp_matched++;
+      responses_since_reset++;
+    end else begin
+      fail($sformatf("tile beat %016h has type %0d", word, word[1:0]));
+    end
+  endtask
+
+  task automatic accept_beat(input int transfer_edge);
+    last_accept_edge = transfer_edge;
+    accepted_edge = transfer_edge;
+    quiet_count = 0;
+
+    if (beat_pixel != NO_PIXEL) begin
+      if (beat_pixel >= ENTRY_DEPTH) begin
+        fail($sformatf("command %0d carries pixel index %0d beyond the testbench arrays", command_index, beat_pixel));
+        return;
+      end
+      accept_edge[beat_pixel] = transfer_edge;
+      kept_count = int'(beat_pixel) + 1;
+    end
+
+    case (beat_word[49:48])
+      2'd0: begin
+        if (pixel_count == 0) first_pixel_edge = transfer_edge;
+        last_pixel_edge = transfer_edge;
+        pixel_count++;
+      end
+      2'd2: reads_accepted++;
+      default: ;
+    endcase
+
+    command_index++;
+    engine = STATE_FETCH;
+  endtask
+
+  function automatic bit outputs_complete();
+    return exp_unf[unf_pointer][63:56] == KIND_END && exp_clean[clean_pointer][127:120] == KIND_END &&
+           exp_tile[tile_pointer][71:64] == KIND_END && exp_resp[resp_pointer][71:64] == KIND_END;
+  endfunction
+
+  function automatic bit reset_entry_left();
+    return exp_unf[unf_pointer][63:56] == KIND_RESET || exp_clean[clean_pointer][127:120] == KIND_RESET ||
+           exp_tile[tile_pointer][71:64] == KIND_RESET || exp_resp[resp_pointer][71:64] == KIND_RESET;
+  endfunction
+
+  function automatic bit drained();
+    if (exp_unf[unf_pointer][63:56] == KIND_OUTPUT && exp_unf[unf_pointer][47:16] < kept_count) return 1'b0;
+    if (responses_since_reset < reads_accepted) return 1'b0;
+    return quiet_count >= QUIET_CYCLES;
+  endfunction
+
+  task automatic print_figures();
+    if (run_name == "workload") begin
+      if (pixel_count == 0)
+        fail("workload accepted no pixel, cycles_per_kpixel cannot be measured");
+      else
+        $display("FIGURE cycles_per_kpixel %0.3f",
+                 1000.0 * real'(last_pixel_edge - first_pixel_edge + 2) / real'(pixel_count));
+    end
+    if (!ready_always_high) return;
+    if (class_samples > 0)
+      $display("FIGURE class_latency_cycles %0d", class_latency_max);
+    if (clean_samples > 0)
+      $display("FIGURE clean_latency_excess_cycles %0d", clean_excess_max);
+    if (class_samples == 0 && clean_samples == 0)
+      $display("no pixel measured, latency figures left out");
+  endtask
+
+  task automatic finish_pass();
+    print_figures();
+    if (failed) return;
+    $display("matched %0d unfiltered, %0d cleaned, %0d tile records, %0d responses in %0d cycles",
+             unf_matched, clean_matched, tile_matched, resp_matched, edge_count);
+    $display("BENCH PASS");
+    running = 1'b0;
+    $finish;
+  endtask
+
+  // Run the stimulus until a command has to wait for a later edge. Edges are
+  // counted from the start, and cycle 0 of BEAT_AT is the edge at which the
+  // block leaves the first reset. A gap or reset wait of n after a beat
+  // accepted at edge a starts the next beat or the reset pulse at edge a + n.
+  task automatic run_engine(input int next_edge, output bit waiting_on_design);
+    bit blocked;
+    logic [7:0] mark;
+    blocked = 1'b0;
+    waiting_on_design = 1'b0;
+
+    while (!blocked && !failed) begin
+      case (engine)
+        STATE_FETCH: begin
+          command = stim[command_index];
+          case (command[127:120])
+            COMMAND_BEAT: begin
+              beat_earliest = larger(next_edge, last_accept_edge + int'(command[119:96]));
+              beat_word = command[63:0];
+              beat_pixel = command[95:64];
+              engine = STATE_BEAT;
+            end
+            COMMAND_BEAT_AT: begin
+              beat_earliest = larger(next_edge, release_edge + int'(command[119:96]));
+              beat_word = command[63:0];
+              beat_pixel = command[95:64];
+              engine = STATE_BEAT;
+            end
+            COMMAND_CLS_READY: begin
+              cls_percent = int'(command[71:64]);
+              cls_random = seed_random(command[119:96]);
+              if (cls_percent < 100) ready_always_high = 1'b0;
+              command_index++;
+            end
+            COMMAND_TILE_READY: begin
+              tile_percent = int'(command[71:64]);
+              tile_random = seed_random(command[119:96]);
+              if (tile_percent < 100) ready_always_high = 1'b0;
+              command_index++;
+            end
+            COMMAND_RESET: begin
+              reset_length = int'(command[71:64]);
+              if (reset_length < 4) begin
+                fail($sformatf("command %0d holds reset for %0d cycles, fewer than four", command_index, reset_length));
+              end else begin
+                reset_first_low = larger(next_edge, last_accept_edge + int'(command[119:96]));
+
+                // Judge outputs low from two edges after rst_n is first seen low
+                // until two edges after it is first seen high. Edges in between
+                // may go either way, depending on how the synchronizer is used.
+                reset_enter = reset_first_low + 2;
+                reset_leave = reset_first_low + reset_length + 2;
+                reset_by_command = 1'b1;
+                marker_pending = 1'b1;
+                engine = STATE_RESET;
+              end
+            end
+            COMMAND_WAIT: begin
+              wait_until = edge_count + int'(command[119:96]);
+              engine = STATE_WAIT;
+            end
+            COMMAND_DRAIN: engine = STATE_DRAIN;
+            COMMAND_MARK: begin
+              mark = command[71:64];
+              if (mark == 8'd1)
+                $display("FIGURE traffic_start_ns %0d", $rtoi($realtime + 0.5));
+              else if (mark == 8'd2)
+                $display("FIGURE traffic_end_ns %0d", $rtoi($realtime + 0.5));
+              else
+                fail($sformatf("command %0d has unknown mark %0d", command_index, mark));
+              command_index++;
+            end
+            KIND_END: engine = STATE_END;
+            default: fail($sformatf("command %0d has unknown code %02h", command_index, command[127:120]));
+          endcase
+        end
+
+        STATE_BEAT: begin
+          if (next_edge >= beat_earliest) begin
+            pix_valid = 1'b1;
+            pix_data = beat_word;
+            waiting_on_design = 1'b1;
+          end
+          blocked = 1'b1;
+        end
+
+        STATE_WAIT: begin
+          if (edge_count >= wait_until) begin
+            command_index++;
+            engine = STATE_FETCH;
+          end else begin
+            blocked = 1'b1;
+          end
+        end
+
+        STATE_RESET: begin
+          if (next_edge >= reset_first_low + reset_length) begin
+            rst_n = 1'b1;
+            if (reset_by_command) command_index++;
+            engine = STATE_FETCH;
+          end else begin
+            rst_n = (next_edge < reset_first_low);
+            blocked = 1'b1;
+          end
+        end
+
+        STATE_DRAIN: begin
+          if (drained()) begin
+            command_index++;
+            engine = STATE_FETCH;
+          end else begin
+            waiting_on_design = 1'b1;
+            blocked = 1'b1;
+          end
+        end
+
+        STATE_END: begin
+          if (outputs_complete()) begin
+            $display("cycle %0d: every expected output arrived, watching %0d more cycles", edge_count, TAIL_CYCLES);
+            tail_until = edge_count + TAIL_CYCLES;
+            engine = STATE_TAIL;
+          end else if (reset_entry_left()) begin
+            fail("an expected file holds a reset entry that no reset command matches");
+          end else begin
+            waiting_on_design = 1'b1;
+            blocked = 1'b1;
+          end
+        end
+
+        STATE_TAIL: begin
+          if (edge_count >= tail_until) finish_pass();
+          blocked = 1'b1;
+        end
+
+        default: fail("command engine in an unknown state");
+      endcase
+    end
+  endtask
+
+  // Observe at the falling edge and drive for the next rising edge
+  task automatic step();
+    int next_edge;
+    bit judging;
+    bit in_reset;
+    bit waiting_on_design;
+    bit progress;
+
+    edge_count++;
+    next_edge = edge_count + 1;
+    judging = edge_count >= judge_from;
+    in_reset = edge_count >= reset_enter && edge_count < reset_leave;
+
+    if (edge_count == reset_enter && marker_pending) skip_to_reset_entries();
+    if (failed) return;
+
+    // check the outputs of the last edge
+    if (judging) begin
+      if ($isunknown({pix_ready, cls_valid, tile_valid})) begin
+        fail($sformatf("unknown handshake output: pix_ready %b, cls_valid %b, tile_valid %b",
+                       pix_ready, cls_valid, tile_valid));
+        return;
+      end
+      if (in_reset && (pix_ready || cls_valid || tile_valid)) begin
+        fail($sformatf("output active in reset: pix_ready %0b, cls_valid %0b, tile_valid %0b",
+                       pix_ready, cls_valid, tile_valid));
+        return;
+      end
+      if (edge_count < reset_enter - 1 || edge_count >= reset_leave) begin
+        if (cls_stalled && (cls_valid !== 1'b1 || cls_data !== cls_held)) begin
+          fail($sformatf("class beat changed while stalled: valid %0b, data %08h, held %08h",
+                         cls_valid, cls_data, cls_held));
+          return;
+        end
+        if (tile_stalled && (tile_valid !== 1'b1 || tile_data !== tile_held)) begin
+          fail($sformatf("tile beat changed while stalled: valid %0b, data %016h, held %016h",
+                         tile_valid, tile_data, tile_held));
+          return;
+        end
+      end
+      if (accepted_edge == edge_count && pix_ready) begin
+        fail("pix_ready high in the cycle after an accepted beat");
+        return;
+      end
+      if (engine == STATE_TAIL && (cls_valid || tile_valid)) begin
+        fail($sformatf("extra output after the last expected one: cls_valid %0b (%08h), tile_valid %0b (%016h)",
+                       cls_valid, cls_data, tile_valid, tile_data));
+        return;
+      end
+    end
+    quiet_count = (cls_valid || tile_valid) ? 0 : quiet_count + 1;
+
+    // drive the stimulus
+    pix_valid = 1'b0;
+    run_engine(next_edge, waiting_on_design);
+    if (failed || !running) return;
+
+    // draw the ready inputs
+    if (cls_percent >= 100) begin
+      cls_ready = 1'b1;
+    end else begin
+      cls_random = next_random(cls_random);
+      cls_ready = (cls_random % 100) < cls_percent;
+    end
+    if (tile_percent >= 100) begin
+      tile_ready = 1'b1;
+    end else begin
+      tile_random = next_random(tile_random);
+      tile_ready = (tile_random % 100) < tile_percent;
+    end
+
+    // check the transfers of the next edge
+    progress = 1'b0;
+    if (judging) begin
+      if (cls_valid && cls_ready) begin
+        progress = 1'b1;
+        if (!cls_data[0] && !cls_data[16]) begin
+          fail($sformatf("class beat %08h has neither half valid", cls_data));
+          return;
+        end
+        if (cls_data[0]) check_unfiltered(cls_data[15:0], next_edge);
+        if (cls_data[16]) check_cleaned(cls_data[31:16], next_edge);
+      end
+      if (tile_valid && tile_ready) begin
+        progress = 1'b1;
+        check_tile(tile_data);
+      end
+      if (failed) return;
+      if (pix_valid && pix_ready) begin
+        progress = 1'b1;
+        accept_beat(next_edge);
+      end
+      cls_stalled = cls_valid && !cls_ready;
+      tile_stalled = tile_valid && !tile_ready;
+      cls_held = cls_data;
+      tile_held = tile_data;
+    end
+
+    // watch for a hang
+    stall_count = (waiting_on_design && !progress) ? stall_count + 1 : 0;
+    if (stall_count >= STALL_LIMIT) begin
+      fail($sformatf("no progress for %0d cycles at command %0d (engine %s); next entries: unf %0d, clean %0d, tile %0d, resp %0d",
+                     STALL_LIMIT, command_index, engine.name(), unf_pointer, clean_pointer, tile_pointer, resp_pointer));
+      return;
+    end
+    if (edge_count >= cycle_bound) begin
+      fail($sformatf("run exceeded its bound of %0d cycles", cycle_bound));
+      return;
+    end
+
+    if (edge_count % PROGRESS_INTERVAL == 0)
+      $display("cycle %0d: command %0d of %0d, matched %0d unfiltered, %0d cleaned, %0d tile, %0d responses",
+               edge_count, command_index, stim_length, unf_matched, clean_matched, tile_matched, resp_matched);
+  endtask
+
+  always @(negedge clk) if (running) step();
+
+  initial begin
+    // hold the test inputs and the reset
+    rst_n = 1'b0;
+    pix_valid = 1'b0;
+    pix_data = 64'h0;
+    cls_ready = 1'b1;
+    tile_ready = 1'b1;
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h0;
+
+    // reset the bench state
+    edge_count = 0;
+    stim_length = 0;
+    judge_from = 3;
+    release_edge = FIRST_RESET_CYCLES + 3;
+    reset_enter = 3;
+    reset_leave = FIRST_RESET_CYCLES + 3;
+    reset_first_low = 1;
+    reset_length = FIRST_RESET_CYCLES;
+    reset_by_command = 1'b0;
+    marker_pending = 1'b0;
+    resets_done = 0;
+    engine = STATE_RESET;
+    command_index = 0;
+    command = '0;
+    beat_earliest = 0;
+    beat_word = '0;
+    beat_pixel = NO_PIXEL;
+    last_accept_edge = -(1 << 30);
+    accepted_edge = -1;
+    wait_until = 0;
+    tail_until = 0;
+    quiet_count = 0;
+    stall_count = 0;
+    cls_percent = 100;
+    tile_percent = 100;
+    cls_random = 32'h1;
+    tile_random = 32'h1;
+    ready_always_high = 1'b1;
+    unf_pointer = 0;
+    clean_pointer = 0;
+    tile_pointer = 0;
+    resp_pointer = 0;
+    unf_matched = 0;
+    clean_matched = 0;
+    tile_matched = 0;
+    resp_matched = 0;
+    kept_count = 0;
+    reads_accepted = 0;
+    responses_since_reset = 0;
+    cls_stalled = 1'b0;
+    tile_stalled = 1'b0;
+    cls_held = '0;
+    tile_held = '0;
+    class_latency_max = 0;
+    class_samples = 0;
+    clean_excess_max = 0;
+    clean_samples = 0;
+    first_pixel_edge = 0;
+    last_pixel_edge = 0;
+    pixel_count = 0;
+
+    // read the plusargs
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "";
+      fail("no run given, use +test=RUN");
+    end
+    if (period_ns <= 0.0) fail($sformatf("period_ns %f is not positive", period_ns));
+    case_dir = {"tests/cases/", run_name, "/"};
+
+    // load the case files
+    if (!failed) load_cases();
+    if (!failed) begin
+      estimate_bound();
+
+      // Split the period on the 1 ps grid so that it adds up exactly.
+      low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+      high_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - low_ns;
+      $display("run %s: %0d commands, %0d unfiltered, %0d cleaned, %0d tile, %0d responses expected, period %0.3f ns",
+               run_name, stim_length, exp_meta[1], exp_meta[2], exp_meta[3], exp_meta[4], period_ns);
+
+      // The first reset is held by the engine until edge 8, as for a reset command.
+      running = 1'b1;
+      forever begin
+        #(low_ns) clk = 1'b1;
+        #(high_ns) clk = 1'b0;
+      end
+    end
+  end
+
+endmodule
