@@ -209,7 +209,7 @@ bit.
 Network
 ~~~~~~~
 
-``H`` is the number of hidden units (``HIDDEN_UNITS``, 8 in this build).
+``H`` is the number of hidden units (``HIDDEN_UNITS``, 6 in this build).
 Hidden unit ``j`` has eight 4-bit signed weights ``w[j][i]`` and a
 16-bit signed bias ``b[j]``. Output ``k`` (0 to 3) has ``H`` 4-bit
 signed weights ``v[k][j]`` and a 16-bit signed bias ``e[k]``::
@@ -569,19 +569,19 @@ Reset
 -----
 
 ``rst_n`` is sampled by a synchronizer on every rising edge of ``clk``.
-Call ``e1`` the first edge at which it is seen low. From the next edge,
-``e2``, ``pix_ready``, ``cls_valid`` and ``tile_valid`` are low, and the
-block enters reset on the edge after that, ``e3``. No transfer happens
-at ``e3`` or while the block is in reset. Transfers up to ``e2``
-complete normally. The block leaves reset on the third edge at which
-``rst_n`` is seen high, and the handshake outputs may rise from the
-edge after that. Hold ``rst_n`` low for at least four cycles of
-``clk``. A shorter pulse is not guaranteed to reset the block.
+Call ``e1`` the first edge at which it is seen low. From the edge
+``e3`` two edges later, ``pix_ready``, ``cls_valid`` and ``tile_valid``
+are low, and the block enters reset on the edge after that, ``e4``. No
+transfer happens at ``e4`` or while the block is in reset. Transfers up
+to ``e3`` complete normally. The block leaves reset on the fourth edge
+at which ``rst_n`` is seen high, and the handshake outputs may rise
+from the edge after that. Hold ``rst_n`` low for at least four cycles
+of ``clk``. A shorter pulse is not guaranteed to reset the block.
 
 A reset clears every register, every beat in flight and every queued
 output, and returns every register in the map to its reset value. The
 memories keep their contents, except that a COEF_COMMIT accepted within
-eight cycles before ``e3`` may leave its word undefined, and a reset
+eight cycles before ``e4`` may leave its word undefined, and a reset
 during a memory test leaves every memory undefined. After reset the
 first pixel waits until the coefficients of column ``S`` have been
 read.

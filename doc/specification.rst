@@ -215,10 +215,10 @@ high only on cycles that read or write, and the macro's clock gate
 opens on the same condition. ``A_DLY`` is tied high and both bit masks
 are all ones. ``A_BIST_EN`` changes only with two free cycles on either
 side. The input flip-flops are scan cells and shift random bits, so
-while ``test_mode`` is high the wrapper forces ``A_MEN``,
-``A_BIST_MEN`` and ``A_BIST_EN`` low and keeps the macro's clock gate
-closed (its test enable is tied low). Scan shift therefore never
-reaches a memory.
+while the gates' test enable is high (scan shift, and reset) the
+wrapper forces ``A_MEN`` and ``A_BIST_MEN`` low. The macro may then see
+clock edges but never an access, so scan shift never reaches a memory
+and a reset never starts one.
 
 The wrapper also compares read data in BIST mode: the expected value is
 one background bit repeated over the word, and a mismatch sets a sticky
@@ -262,9 +262,11 @@ pipeline work in advance from its token count. The east units register
 their busy state where they are, so that it has a full cycle to cross
 to the gates at the west end.
 
-``reset_sync`` samples ``rst_n`` in a chain of three flip-flops. The
-first two are the synchronizer. The second drives ``rst_early_n``,
-which takes the handshake outputs low one cycle ahead, and the third
-drives the internal reset for assertion and release alike, so a reset
-never starts in the middle of a transfer or of a cycle. ``test_mode``
-bypasses the chain.
+``reset_sync`` samples ``rst_n`` in a chain of four flip-flops. The
+first two are the synchronizer. The second drives ``rst_early_n``, and
+the fourth drives the internal reset for assertion and release alike,
+so a reset never starts in the middle of a cycle. While ``rst_early_n``
+is low the handshake outputs are held low and every clock gate is open
+(its test enable is ``scan_en`` or ``rst_early_n`` low), so that gated
+registers see clock edges while the reset acts and no transfer meets
+the reset two edges later. ``test_mode`` bypasses the chain.

@@ -44,7 +44,7 @@ def pixel_beat(raw, flags=0):
 
 
 class Run:
-    def __init__(self, name, line_period, seed, hidden_units=8, **scene_options):
+    def __init__(self, name, line_period, seed, hidden_units=6, **scene_options):
         self.name = name
         self.line_period = line_period
         self.model = stowe.StoweModel(hidden_units)
@@ -722,7 +722,7 @@ RUNS = [workload, window, idle, slowline, config, bist, reset, backpressure, mal
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Stowe-CSC testbench cases.")
-    parser.add_argument("--hidden-units", type=int, default=8, help="HIDDEN_UNITS of the build")
+    parser.add_argument("--hidden-units", type=int, default=6, help="HIDDEN_UNITS of the build")
     parser.add_argument("--cases", default=CASES, help="folder that receives one folder per run")
     options = parser.parse_args()
 

@@ -260,7 +260,7 @@ CLOUD_CLASSES = 0x8
 DROP_THRESHOLD = 0x60
 
 
-def classifier_registers(hidden_units=8):
+def classifier_registers(hidden_units=6):
     """Return (address, value) writes for the default classifier."""
     writes = []
     for k, (band_a, band_b, threshold) in enumerate(ND_TESTS):
@@ -286,7 +286,7 @@ def classifier_registers(hidden_units=8):
     return writes
 
 
-def default_registers(hidden_units=8):
+def default_registers(hidden_units=6):
     """Return the classifier writes followed by the strip settings."""
     return classifier_registers(hidden_units) + [
         (stowe.CLOUD_CLASSES, CLOUD_CLASSES),

@@ -150,7 +150,7 @@ class Register:
         self.reset = reset
 
 
-def register_map(hidden_units=8):
+def register_map(hidden_units=6):
     registers = {
         ID: Register("ID", "R", 0xFFFFFFFF, 0x5C5C0000 + hidden_units),
         CONTROL: Register("CONTROL", "W", 0x3),
@@ -386,7 +386,7 @@ class Strip:
 # Block model
 
 class StoweModel:
-    def __init__(self, hidden_units=8):
+    def __init__(self, hidden_units=6):
         if not 1 <= hidden_units <= 16:
             raise ModelError("HIDDEN_UNITS must be 1 to 16")
         self.hidden_units = hidden_units

@@ -228,7 +228,7 @@ def tile_records():
 
 @check
 def registers_and_reads():
-    model = stowe.StoweModel()
+    model = stowe.StoweModel(8)
     for beat in (read(stowe.ID), read(stowe.WIN_WIDTH), read(0x0003), read(0x0084),
                  write(stowe.WIN_START, 0xFFFFFFFF), read(stowe.WIN_START),
                  write(stowe.ID, 0), read(stowe.ID), read(stowe.CONTROL), read(stowe.COEF_COMMIT)):
@@ -329,8 +329,8 @@ def reset_keeps_memory():
 
 @check
 def default_configuration():
-    writes = scenes.default_registers()
-    model = stowe.StoweModel()
+    writes = scenes.default_registers(8)
+    model = stowe.StoweModel(8)
     for address, data in writes:
         model.beat(write(address, data))
     classifier = stowe.Classifier(model.values, 8)

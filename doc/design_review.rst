@@ -1,0 +1,222 @@
+Stowe-CSC design review
+=======================
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked
+concrete cases through it and reported the faults that they could show.
+A second set of cases came from another reading of the plan, and the
+plan as changed by both was reviewed once more in the same way. Every
+finding below is fixed in the specification and the interface
+document. Testbench runs are named ``test=RUN`` and layout runs are
+recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Units of 22,300 cells were given a 211 um east region (0.16 mm2
+       after the line buffers), and the classifier could not cross the
+       middle macro row.
+     - serious
+     - Each bank sits in two facing rows at its own edge and the
+       pipeline runs west to east in one central band, with strips at
+       both ends. Regions are sized from the first synthesis.
+     - region fill report of every placement run; floorplan check in CI
+   * - R2
+     - The cleaned codes of a line's last columns waited for the next
+       line: about 3,090 cycles of excess in a 512-pixel window.
+     - serious
+     - The morphology runs three zero-padded slots after every line.
+     - ``test=window``, ``test=slowline`` (clean excess figure)
+   * - R3
+     - Reading one column ahead gave 4,000 cycles per 1,000 pixels.
+     - serious
+     - Read two columns ahead into a two-entry queue.
+     - ``test=workload`` (a different word in every column)
+   * - R4
+     - Words read ahead could be stale after a reload, a window change,
+       a commit to a queued column, a reset or a restarted line.
+     - serious
+     - Queue entries are cleared by those events, and the beat waits
+       before acceptance while they are fetched again.
+     - ``test=config``, ``test=reset``
+   * - R5
+     - A tile record could be lost or merged when ``tile_ready`` was low
+       for a line, and a read response could wait forever behind it.
+     - serious
+     - Tile counters hold a pending record and the morphology stops at a
+       pending counter. A response waits only for records already
+       complete.
+     - ``test=backpressure``
+   * - R6
+     - A memory test started in mid-strip broke the macros' rules and
+       left all-zero words that decode as valid.
+     - serious
+     - The test waits for idle and is refused in an open strip. Two
+       check bits are stored inverted.
+     - ``test=bist``
+   * - R7
+     - One flag bit meant both end of strip and ECC error.
+     - serious
+     - The unfiltered half carries the ECC error and the cleaned half
+       the end of strip.
+     - ``test=config`` (double error at column 2047)
+   * - R8
+     - A line buffer turned R90 has its supply bars parallel to Metal5.
+     - serious
+     - The line buffers are not rotated (orientation FS), so Metal5
+       straps cross their bars as on the coefficient macros.
+     - grid check of the layout flow; sign-off's macros check
+   * - R9
+     - March C- read a macro on consecutive cycles.
+     - minor
+     - The memory test accesses a macro every other cycle at most.
+     - ``test=bist`` with the wrapper assertions
+   * - R10
+     - A reset during a coefficient write could change the address in
+       the macro's hold window.
+     - minor
+     - The flip-flops in front of each macro have no reset.
+     - ``test=reset``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The end-of-strip slots had no flow control, so cleaned codes and
+       tile counts could be lost under back-pressure, and an early next
+       strip could overwrite the line buffers.
+     - serious
+     - The morphology is decoupled by its input queue and stops while
+       its output queue is full or a counter is pending. A strip starts
+       only when the morphology is idle.
+     - ``test=backpressure``, ``test=strips``
+   * - C2
+     - A register write took effect on pixels accepted before it, and a
+       window change at a strip's end cut the previous strip's flush.
+     - serious
+     - A write is accepted only with no pixel in the pipeline. Window,
+       cloud classes and drop threshold are taken at strip start.
+     - ``test=malformed``, ``test=strips``
+   * - C3
+     - An asynchronous reset assertion could write a coefficient to the
+       wrong address and clip a gated macro clock.
+     - serious
+     - Reset is asserted and released through a synchronizer, so it
+       acts on a clock edge and is timed like data.
+     - ``test=reset``; recovery and removal in timing sign-off
+   * - C4
+     - A memory-test start sent during an unfinished strip hung the pixel
+       stream.
+     - serious
+     - The start waits for idle, is always consumed, and is refused in
+       an open strip. CONTROL bit 0 ends a strip.
+     - ``test=bist``
+   * - C5
+     - A refetch after acceptance gave 17 cycles of class latency.
+     - serious
+     - A beat is accepted only once its coefficients are ready, so the
+       wait comes before acceptance.
+     - ``test=config`` (class latency figure)
+   * - C6
+     - The class beat paired a code of edge 12 with a cleaned code that
+       did not exist yet.
+     - serious
+     - The two halves are independent ordered sequences.
+     - every run compares the two halves separately
+
+Review of the changed plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Queue space reported one cycle late let one pixel too many in.
+     - serious
+     - A token stays counted for one cycle after it leaves the
+       pipeline.
+     - ``test=backpressure``
+   * - D2
+     - A marker took no credit and could be lost at a full queue.
+     - serious
+     - Markers take credit like pixels.
+     - ``test=backpressure``, ``test=malformed``
+   * - D3
+     - One-pixel lines of a 2,048-pixel window piled up 2,051 slots each
+       behind later pixels: about 30,000 cycles of cleaned latency.
+     - serious
+     - After a short line the next pixel waits for the padding.
+     - ``test=malformed``
+   * - D4
+     - Scan shift clocked the macros with random enables.
+     - serious
+     - The wrappers force the macro enables low and keep the macro
+       clock closed while ``test_mode`` is high.
+     - scan shift simulation of the final netlist
+   * - D5
+     - A read of the read-back registers right after COEF_READ_ADDR
+       returned the old word.
+     - serious
+     - The next beat waits for the read-back.
+     - ``test=config``
+   * - D6
+     - A memory-test start raced with a response or the strip flush and
+       was refused with no way to tell when to retry.
+     - serious
+     - The start waits for idle and is refused only in an open strip.
+     - ``test=bist``
+   * - D7
+     - Words read ahead before a memory test were used after it.
+     - serious
+     - The queue is cleared at the end of a test.
+     - ``test=bist`` (pixels flagged before the reload)
+   * - D8
+     - Root enables were one edge late for work handed over two units
+       away, and the memory test had no clock.
+     - serious
+     - Wake signals cover two edges ahead and the memory test wakes the
+       branches of the macros it drives.
+     - every run (a missed edge loses data)
+   * - D9
+     - Lines marked only by sol refetched at every line start.
+     - minor
+     - The read-ahead wraps to the window start by count.
+     - ``test=malformed``
+   * - D10
+     - The memory test accesses ten macros every other cycle, about four
+       times the macro activity of full load.
+     - minor
+     - None. The test runs at power-up, not while imaging, and the
+       interface document says so.
+     - none
+   * - D11
+     - The specification gave no floorplan figures.
+     - minor
+     - The specification derives the outline and regions from the
+       synthesis.
+     - floorplan check in CI

@@ -1,0 +1,18 @@
+// Clock gate
+
+module clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  // Gate with the kit latch cell
+  sg13g2_slgcp_1 u_cell (
+    .GCLK (gclk),
+    .GATE (en),
+    .CLK  (clk),
+    .SCE  (test_en)
+  );
+
+endmodule
