@@ -23,7 +23,7 @@ $(BUILD)/stamps/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 FORCE:
 
-.PHONY: all cases model-test synth floorplan place picture check-floorplan equiv early bench ci clean
+.PHONY: all cases cases-check model-test synth floorplan place cts route picture check-floorplan check-floorplan-fails equiv early bench function ci clean
 
 all: place
 
@@ -33,6 +33,12 @@ cases:
 
 model-test:
 	$(PYTHON) model/test_model.py
+
+# Generated cases must equal the committed ones
+cases-check:
+	rm -rf $(BUILD)/cases-check
+	$(PYTHON) model/make_cases.py --cases $(BUILD)/cases-check
+	diff -r -q $(BUILD)/cases-check tests/cases
 
 # Synthesis
 SYNTH_NETLIST := $(BUILD)/synth/stowe_csc.v
@@ -58,8 +64,16 @@ $(FLOW)/3_grid.odb: $(FLOW)/2_scan.odb $(FLOW_COMMON) $(call stamp,flow/power_gr
 $(FLOW)/4_place.odb: $(FLOW)/3_grid.odb $(FLOW_COMMON) $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/report_regions.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/place.tcl 2>&1 | tee $(FLOW)/4_place.log
 
+$(FLOW)/5_cts.odb: $(FLOW)/4_place.odb $(FLOW_COMMON) $(call stamp,flow/cts.tcl)
+	$(FLOW_ENV) $(ROUTER) flow/cts.tcl 2>&1 | tee $(FLOW)/5_cts.log
+
+$(FLOW)/6_route.odb: $(FLOW)/5_cts.odb $(FLOW_COMMON) $(call stamp,flow/route.tcl)
+	$(FLOW_ENV) $(ROUTER) flow/route.tcl 2>&1 | tee $(FLOW)/6_route.log
+
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/4_place.odb
+cts: $(FLOW)/5_cts.odb
+route: $(FLOW)/6_route.odb
 
 # Picture of the placed layout
 picture: doc/layout_placed.png
@@ -69,7 +83,13 @@ doc/layout_placed.png: $(FLOW)/4_place.odb
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/4_place.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/4_place.def --start-def $(FLOW)/2_scan.def --settings flow/settings.tcl
+
+# The floorplan check must fail on a damaged layout
+check-floorplan-fails: $(FLOW)/4_place.odb
+	$(PYTHON) scripts/damage_def.py $(FLOW)/4_place.def $(BUILD)/damaged.def
+	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/damaged.def --settings flow/settings.tcl > $(BUILD)/damaged.log
+	grep -c "^FAIL" $(BUILD)/damaged.log
 
 # Placed netlist against the RTL
 equiv: $(FLOW)/4_place.odb
@@ -77,10 +97,25 @@ equiv: $(FLOW)/4_place.odb
 
 # Sign-off checks
 early: $(FLOW)/4_place.odb
-	signoff run signoff/stowe_csc.toml --early $(FLOW)/4_place.def
+	signoff run signoff/stowe_csc.toml --early $(FLOW)/4_place.def --out $(BUILD)/signoff-early
 
 bench:
-	signoff run signoff/stowe_csc.toml --only lock,design,bench
+	signoff run signoff/stowe_csc.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Testbench, mutants and lock as sign-off judges them
+function:
+	signoff run signoff/stowe_csc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+
+# Everything that a landing must pass
+ci:
+	$(MAKE) model-test
+	$(MAKE) cases-check
+	$(MAKE) function
+	$(MAKE) THREADS=8 place
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+	$(MAKE) equiv
+	$(MAKE) early
 
 clean:
 	rm -rf $(BUILD)/*

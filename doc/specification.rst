@@ -270,3 +270,122 @@ is low the handshake outputs are held low and every clock gate is open
 (its test enable is ``scan_en`` or ``rst_early_n`` low), so that gated
 registers see clock edges while the reset acts and no transfer meets
 the reset two edges later. ``test_mode`` bypasses the chain.
+
+Sizes and margins
+-----------------
+
+Cell budget
+~~~~~~~~~~~
+
+``HIDDEN_UNITS`` is set from the first synthesis of the full design at
+the slow corner. Each hidden unit costs about 1,400 cells, more than the
+plan's 1,000, because every unit keeps its eight 4-bit weights, its
+bias and two cycles of products in flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``HIDDEN_UNITS``
+     - cells
+     - flip-flops
+     - area without macros (um2)
+   * - 6
+     - 37,175
+     - 7,372
+     - 652,227
+   * - 8
+     - 39,905
+     - 7,594
+     - 687,032
+   * - 12
+     - 45,765
+     - 8,062
+     - 763,784
+
+Six hidden units come nearest the planned 33,000 cells, and no value
+from 6 to 12 reaches it: the other units alone take 29,000 cells. The
+build uses six. The largest units at six hidden units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - area (um2)
+   * - network
+     - 8,263
+     - 886
+     - 116,415
+   * - tile statistics
+     - 5,409
+     - 1,207
+     - 98,130
+   * - calibration
+     - 4,745
+     - 502
+     - 65,129
+   * - feature unit
+     - 3,881
+     - 402
+     - 53,163
+   * - decision tree
+     - 3,184
+     - 1,000
+     - 71,473
+   * - ingress and read-ahead
+     - 4,491
+     - 801
+     - 76,380
+   * - coefficient banks (logic of both)
+     - 2,243
+     - 1,312
+     - 73,495
+   * - morphology
+     - 1,833
+     - 550
+     - 39,592
+   * - output streams
+     - 1,281
+     - 550
+     - 34,565
+
+Flip-flops are 20% of the cells but 55% of the logic area, because the
+kit has only resettable flip-flops of 49 um2 (64 um2 as scan cells).
+
+Outline
+~~~~~~~
+
+The floorplan script derives the outline from the netlist it reads.
+With every flip-flop at its scan size, the six-unit netlist has
+759,432 um2 of cells, which at 56% needs 1,356,128 um2 of free area.
+The macros (1,299,800 um2) and their keep-outs (20 um on faces that
+meet logic, 40 um across a bank channel) cover 1,674,161 um2. A
+rectangle of 1.5:1 that leaves exactly the free area is 2132.16 by
+1421.28 um (3.030 mm2). The bank rows are 1,569 um long, which leaves a
+west strip of 203 um and an east strip of 361 um, and the central band
+is 414 um high between the inner rows.
+
+Memory read timing
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner the 512x64 macro's clock to ``A_DOUT`` is 6.42 ns,
+6.74 ns with the 5% derate, against 8.435 ns of period less
+uncertainty. The 1.7 ns left must hold the output wire, the bank's 4:1
+selection and the capture flip-flop's setup, which does not fit, so the
+capture register takes the word two cycles after the read edge. The
+read for column ``k+2`` is requested in the cycle that accepts pixel
+``k``, reaches the macro one edge later and is captured two edges after
+that, so the corrected word is in the queue four edges after the
+acceptance, when pixel ``k+2`` can first arrive.
+
+Latency
+~~~~~~~
+
+The pipeline table gives an unfiltered latency of 14 cycles against 16.
+A cleaned code follows the slot of pixel ``(r+3, c+3)`` by five edges
+through the morphology and the output register. That slot fires about
+twelve edges after its pixel is accepted, so the cleaned latency is
+three line periods plus 23 cycles against 64. The three end-of-line
+slots and the three zero lines of a strip run at one slot a cycle in
+the free cycles between pixels.

@@ -8,13 +8,13 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros, pins and the grid
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Pin Markers" visible true
+# Draw cells and macros over the TopMetal1 straps, without the Metal1 rails
+set options [list {Nets/Power false} {Nets/Ground false} {Layers/Metal1 false}]
 if {[info exists ::env(PICTURE_NO_ROUTING)]} {
-  gui::set_display_controls "Nets/Signal" visible false
-  gui::set_display_controls "Nets/Clock" visible false
+  lappend options {Nets/Signal false} {Nets/Clock false}
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$arguments $::env(PICTURE_PNG)

@@ -12,6 +12,24 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # Place again with the chains in
 global_placement -density $::place_density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
 
+# Put the clock mux, the root gates and their enable flip-flops at the clock entry
+# The placer spreads them toward their far loads; the plan keeps them by
+# the clk pin, so that the tree starts there and the enables arrive early.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set entry [[lindex [$clock_pin getBoxes] 0] yMin]
+set step 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock[./]} [$inst getName]]} {
+    set x [expr {round((20.0 + 12.0 * ($step % 4)) * $dbu)}]
+    set y [expr {$entry + round((floor($step / 4) * $::row_h - 10.0) * $dbu)}]
+    $inst setLocation $x $y
+    incr step
+  }
+}
+puts "place: $step clock control cells moved to the clock entry"
+
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
