@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 PYTHON ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 THREADS ?= 8
 BUILD := build
 FLOW := $(BUILD)/flow
@@ -14,6 +15,7 @@ SDC_FLOW := constraints/flow.sdc
 
 # Tools: synthesis, the router and the equivalence check
 include tools/tools.mk
+include tools/sim.mk
 include tb/sim.mk
 
 # Content stamps: a stage reruns when an input's content changes, not its date
@@ -23,7 +25,7 @@ $(BUILD)/stamps/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 FORCE:
 
-.PHONY: all cases cases-check model-test synth floorplan place cts route picture check-floorplan check-floorplan-fails equiv early bench function ci clean
+.PHONY: all cases cases-check model-test synth floorplan place cts route final signoff picture check-floorplan check-floorplan-fails equiv early bench function ci clean
 
 all: place
 
@@ -49,7 +51,7 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL_FILES) constraints/func.sdc tools/tools.mk 
 
 # Layout stages, each saved as a database
 FLOW_ENV = FLOW_OUT=$(FLOW) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FLOW) FLOW_THREADS=$(THREADS)
-FLOW_COMMON := $(call stamp,flow/common.tcl flow/settings.tcl $(SDC_FLOW))
+FLOW_COMMON := $(call stamp,flow/common.tcl flow/settings.tcl flow/expand_vias.py $(SDC_FLOW) constraints/func.sdc)
 
 $(FLOW)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) $(call stamp,flow/floorplan.tcl)
 	@mkdir -p $(FLOW)
@@ -70,15 +72,22 @@ $(FLOW)/5_cts.odb: $(FLOW)/4_place.odb $(FLOW_COMMON) $(call stamp,flow/cts.tcl)
 $(FLOW)/6_route.odb: $(FLOW)/5_cts.odb $(FLOW_COMMON) $(call stamp,flow/route.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/route.tcl 2>&1 | tee $(FLOW)/6_route.log
 
+$(FLOW)/final.def: $(FLOW)/6_route.odb $(FLOW_COMMON) $(call stamp,flow/finish.tcl)
+	$(FLOW_ENV) $(ROUTER) flow/finish.tcl 2>&1 | tee $(FLOW)/7_finish.log
+
+$(FLOW)/final.gds: $(FLOW)/final.def $(call stamp,flow/def2gds.py)
+	$(PYTHON_EXE) flow/def2gds.py $(FLOW)/final.def $@
+
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/4_place.odb
+final: $(FLOW)/final.gds
 cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/6_route.odb
 
-# Picture of the placed layout
-picture: doc/layout_placed.png
-doc/layout_placed.png: $(FLOW)/4_place.odb
-	PICTURE_DEF=$(FLOW)/4_place.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=2.0 PICTURE_NO_ROUTING=1 \
+# Picture of the final layout
+picture: doc/layout.png
+doc/layout.png: $(FLOW)/final.def
+	PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=3.0 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
 # Floorplan and scan targets of the placed design
@@ -101,6 +110,10 @@ early: $(FLOW)/4_place.odb
 
 bench:
 	signoff run signoff/stowe_csc.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# Every sign-off check on the final layout
+signoff: $(FLOW)/final.gds
+	signoff run signoff/stowe_csc.toml --out $(BUILD)/signoff
 
 # Testbench, mutants and lock as sign-off judges them
 function:

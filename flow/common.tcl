@@ -32,9 +32,12 @@ proc load_stage {name} {
 }
 
 # Save a stage
+# The DEF for other readers gets the grid's generated vias as rectangles.
+set ::flow_dir [file dirname [info script]]
 proc save_stage {name} {
   write_db $::out/$name.odb
-  write_def $::out/$name.def
+  write_def $::out/$name.router.def
+  puts [exec python3 $::flow_dir/expand_vias.py $::out/$name.router.def $::out/$name.def]
 }
 
 # Cells that layout must not add

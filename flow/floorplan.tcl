@@ -90,9 +90,11 @@ proc plan_for {height} {
   lappend macros [list b2 $west $south_edge_y MX]
   lappend macros [list b3 [expr {$west + $big_w}] $south_edge_y MX]
 
-  # Line buffers sit on the inner south row at the east end, pins north
+  # Line buffers sit on the inner south row at its east end, pins north
+  # They stop where the row stops, so the east strip stays open from north
+  # to south for the wires of the tile statistics and the outputs.
   set linebuf_y [snap_y [expr {$band_low + 2.0 * $::row_h}]]
-  set mask_x [snap_x [expr {$width - $small_w}]]
+  set mask_x [snap_x [expr {$east - $small_w}]]
   set class_x [snap_x [expr {$mask_x - $small_w - 2.0 * $::halo_logic_um}]]
   lappend macros [list class $class_x $linebuf_y MX]
   lappend macros [list mask $mask_x $linebuf_y MX]
@@ -105,8 +107,8 @@ proc plan_for {height} {
   lappend keepouts [list [expr {$west - $halo}] [expr {$north_inner_y - $halo}] [expr {$east + $halo}] [expr {$north_inner_y + $big_h + $across}]]
   lappend keepouts [list [expr {$west - $halo}] [expr {$south_inner_y - $across}] [expr {$east + $halo}] [expr {$band_low + $halo}]]
   lappend keepouts [list [expr {$west - $halo}] 0.0 [expr {$east + $halo}] [expr {$big_h + $across}]]
-  lappend keepouts [list [expr {$class_x - $halo}] $band_low $width [expr {$linebuf_y + $small_h + $halo}]]
-  set east_pins_low [expr {$linebuf_y + $small_h + $::halo_logic_um}]
+  lappend keepouts [list [expr {$class_x - $halo}] $band_low [expr {$east + $halo}] [expr {$linebuf_y + $small_h + $halo}]]
+  set east_pins_low [expr {$band_low + $::halo_logic_um}]
   return [list $width $height $macros $keepouts $band_low $band_high $west $east $east_pins_low]
 }
 

@@ -1,0 +1,29 @@
+# Final views
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage 6_route
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Save the routed design before extraction, which drops the router's patches
+save_stage final
+write_verilog $::out/final.v
+write_verilog -include_pwr_gnd $::out/final_power.v
+
+# Check the wiring and the rules once more
+check_placement -verbose
+check_antennas
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Extract parasitics at the slow and fast corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+write_spef $::out/final.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Write the abstract for the chip
+write_abstract_lef -bloat_occupied_layers $::out/stowe_csc.lef
