@@ -17,6 +17,7 @@ SDC_FLOW := constraints/flow.sdc
 include tools/tools.mk
 include tools/sim.mk
 include tb/sim.mk
+include scripts/checks.mk
 
 # Content stamps: a stage reruns when an input's content changes, not its date
 stamp = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
@@ -25,7 +26,7 @@ $(BUILD)/stamps/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 FORCE:
 
-.PHONY: all cases cases-check model-test synth floorplan place cts route final signoff picture check-floorplan check-floorplan-fails equiv early bench function ci clean
+.PHONY: all cases cases-check model-test synth floorplan place cts route final signoff picture check-floorplan check-floorplan-fails equiv early bench function power-ratios power-ratios-fails ci clean
 
 all: place
 
@@ -72,7 +73,13 @@ $(FLOW)/5_cts.odb: $(FLOW)/4_place.odb $(FLOW_COMMON) $(call stamp,flow/cts.tcl)
 $(FLOW)/6_route.odb: $(FLOW)/5_cts.odb $(FLOW_COMMON) $(call stamp,flow/route.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/route.tcl 2>&1 | tee $(FLOW)/6_route.log
 
-$(FLOW)/final.def: $(FLOW)/6_route.odb $(FLOW_COMMON) $(call stamp,flow/finish.tcl)
+$(FLOW)/7_eco_func.odb: $(FLOW)/6_route.odb $(FLOW_COMMON) $(call stamp,flow/eco.tcl)
+	ECO_MODE=func ECO_SDC=$(SDC_FLOW) ECO_FROM=6_route ECO_TO=7_eco_func $(FLOW_ENV) $(ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW)/7_eco_func.log
+
+$(FLOW)/8_eco_shift.odb: $(FLOW)/7_eco_func.odb $(FLOW_COMMON) $(call stamp,flow/eco.tcl constraints/shift.sdc)
+	ECO_MODE=shift ECO_SDC=constraints/shift.sdc ECO_FROM=7_eco_func ECO_TO=8_eco_shift $(FLOW_ENV) $(ROUTER) flow/eco.tcl 2>&1 | tee $(FLOW)/8_eco_shift.log
+
+$(FLOW)/final.def: $(FLOW)/8_eco_shift.odb $(FLOW_COMMON) $(call stamp,flow/finish.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/finish.tcl 2>&1 | tee $(FLOW)/7_finish.log
 
 $(FLOW)/final.gds: $(FLOW)/final.def $(call stamp,flow/def2gds.py)
@@ -114,6 +121,19 @@ bench:
 # Every sign-off check on the final layout
 signoff: $(FLOW)/final.gds
 	signoff run signoff/stowe_csc.toml --out $(BUILD)/signoff
+
+# Standard-cell power of the idle and window runs against full load
+POWER_RUNS := workload idle window
+$(addprefix $(BUILD)/signoff-power-,$(addsuffix /report.json,$(POWER_RUNS))): $(BUILD)/signoff-power-%/report.json: $(FLOW)/final.gds
+	signoff run signoff/stowe_csc.toml -D power_run=$* --only power --out $(BUILD)/signoff-power-$* || true
+	test -s $@
+
+power-ratios: $(addprefix $(BUILD)/signoff-power-,$(addsuffix /report.json,$(POWER_RUNS)))
+	$(PYTHON) scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--$(run) $(BUILD)/signoff-power-$(run)/report.json)
+
+# The power check must fail when idle costs as much as full load
+power-ratios-fails: $(BUILD)/signoff-power-workload/report.json
+	! $(PYTHON) scripts/power_ratios.py --workload $< --idle $< --window $<
 
 # Testbench, mutants and lock as sign-off judges them
 function:

@@ -1,7 +1,7 @@
 # Final views
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 6_route
+load_stage 8_eco_shift
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

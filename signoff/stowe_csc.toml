@@ -1,7 +1,12 @@
 # Stowe-CSC sign-off, one flat level
-include = "signoff/stowe_csc.limits.toml"
+include = ["signoff/stowe_csc.limits.toml", "signoff/power/$power_run.toml"]
 design = "design.json"
 patience = 3
+
+# The run whose activity gives power: workload for sign-off, idle and
+# window for the power ratios of the specification
+[vars]
+power_run = "workload"
 
 [files]
 synth = "build/synth/stowe_csc.v"
@@ -36,8 +41,8 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "an outside pin, asserted and released through the reset synchronizer"
 
-[power]
-mode = "func"
-workload = "test=workload"
-from_ns = "traffic_start_ns"
-to_ns = "traffic_end_ns"
+# Reserved tag bits of the pixel stream
+[[allow]]
+what = "unread_input"
+names = ["pix_data[54]", "pix_data[55]", "pix_data[56]", "pix_data[57]", "pix_data[58]", "pix_data[59]", "pix_data[60]", "pix_data[61]", "pix_data[62]", "pix_data[63]"]
+reason = "bits 63:54 of a beat's tag are reserved and ignored by the interface"
