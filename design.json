@@ -67,7 +67,8 @@
       "+test=reset",
       "+test=backpressure",
       "+test=malformed",
-      "+test=strips"
+      "+test=strips",
+      "+test=classifier"
     ]
   },
   "spec": "doc/specification.rst",

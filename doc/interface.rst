@@ -598,6 +598,8 @@ at most 16 cycles after the edge that accepted the pixel when
 ``cls_ready`` is high. A cleaned code leaves at most three line periods
 plus 64 cycles after its pixel was accepted, where the line period is
 the time between the acceptance of a pixel and of the pixel one row
-below it, when both ready inputs stay high, lines are closed by eol and
-strips by eos. Records and responses are held back only by
+below it, when both ready inputs stay high, lines are closed by eol,
+strips by eos, and no register write falls inside a line. A write
+inside a line holds the pixels behind it until the pipeline has
+drained, and the codes of the rows above wait for them. Records and responses are held back only by
 ``tile_ready`` and ``cls_ready``.

@@ -33,23 +33,37 @@ beat, has a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - every register, coefficient load and read-back, single and double
        errors by raw writes (one double error at column 2047), and the
        read-ahead cases: reload between strips, window change, a write
-       to a column already read ahead, a beat in the first cycle after
+       to a column already read ahead, a commit and a window write in
+       mid-line followed by a late pixel, a beat in the first cycle after
        reset, a start of line in mid-line
    * - ``bist``
      - memory test passing, refused in mid-strip, accepted at strip end,
-       pixels flagged until the coefficients are reloaded
+       started straight after an end of strip, a read and a commit, or a
+       CONTROL end of strip, pixels flagged until the coefficients are
+       reloaded
    * - ``reset``
      - resets in mid-traffic at the minimum length, an access in the
        first cycle after release, a reset in the cycle of a coefficient
        write followed by a read-back of other words
    * - ``backpressure``
-     - random ``cls_ready``; ``tile_ready`` low from line 60 to line 70
-       with a read at line 63
+     - 512-pixel window and random ``cls_ready``, ``tile_ready`` low from
+       line 60 until the morphology stalls on a pending tile in line 67 and
+       then high in 1 % of cycles until line 69, a read at line 63, and a
+       single check bit error in every word, which saturates
+       ``ECC_CORRECTED``
    * - ``malformed``
-     - lines too long and too short, missing sol, eol, sos and eos
+     - lines too long and too short, missing sol, eol, sos and eos, a strip
+       with no line
    * - ``strips``
      - several strips with setting changes between and inside them, the
        CONTROL end of strip, strips of one to three lines
+   * - ``classifier``
+     - unity coefficients with a single error at every bit of both banks,
+       search trees that bin each tree feature into the 32 leaves at every
+       node, pixels on the threshold of every ND test for every band pair
+       and Booth digit, every network weight at every value, extreme gains
+       and offsets, and 32,768 pixels with double errors, which saturate
+       ``ECC_DOUBLE``
 
 Every run whose output ready inputs stay high prints ``FIGURE
 class_latency_cycles`` and ``FIGURE clean_latency_excess_cycles``. The

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 import time
 
@@ -62,7 +63,6 @@ class Run:
         self.last_read = -100
         self.morphology_free = 0
         self.pixel_hold = 0
-        self.drained = True
 
     # Commands
 
@@ -85,9 +85,9 @@ class Run:
             if word & stowe.SOS or (word & stowe.SOL and not model.strip_open):
                 cycle = max(cycle, self.morphology_free)
         address = word & 0xFFFF
-        if kind == stowe.KIND_WRITE and address == stowe.BIST_CTRL and word >> 16 & 1:
-            if not model.strip_open and not self.drained:
-                raise stowe.ModelError(f"{self.name}: memory test started without a drain")
+        if kind == stowe.KIND_WRITE and address == stowe.BIST_CTRL and word >> 16 & 1 and not model.strip_open:
+            # The start waits for the back end and the responses, as a drain does
+            cycle = max(cycle, self.morphology_free + 20, self.last_pixel + 20, self.last_read + 10)
 
         # Track the morphology slots
         strip, rows, fill = model.strip, len(model.strip.rows) if model.strip else 0, model.line_fill()
@@ -104,8 +104,6 @@ class Run:
             self.last_pixel = cycle
         if kind == stowe.KIND_READ:
             self.last_read = cycle
-        if kind != stowe.KIND_IGNORED:
-            self.drained = False
 
         # Record the command
         if at is None:
@@ -150,7 +148,6 @@ class Run:
         self._command(DRAIN)
         self.now = max(self.now, self.morphology_free + 20, self.last_pixel + 20,
                        self.last_read + 10)
-        self.drained = True
 
     def mark(self, value):
         self._command(MARK, 0, value)
@@ -163,7 +160,6 @@ class Run:
         self.ready = self.now + FIRST_PIXEL_CYCLES
         self.morphology_free = self.pixel_hold = self.now
         self.last_pixel = self.last_read = -100
-        self.drained = True
 
     def finish(self):
         if self.model.strip_open:
@@ -185,14 +181,21 @@ class Run:
         self.write(stowe.WIN_WIDTH, width)
         self.load(range(start, start + width) if columns is None else columns)
 
-    def load(self, columns, banks=(0, 1), words=None):
-        """Stage and commit words, writing only the halves that change."""
+    def load(self, columns, banks=(0, 1), words=None, flips=None):
+        """Stage and commit words, writing only the halves that change.
+
+        flips(bank, column) gives check bits to invert, which stores the word raw.
+        """
         if self.model.values[stowe.COEF_RAW] & 0x100:
             raise stowe.ModelError(f"{self.name}: COEF_RAW would apply to a plain load")
         for bank in banks:
             table = (TABLE_A, TABLE_B)[bank] if words is None else words[bank]
             for column in columns:
                 data = table[column]
+                flip = flips(bank, column) if flips else 0
+                if flip:
+                    self.commit_raw(bank, column, data, stored_check(data) ^ flip)
+                    continue
                 low, high = data & 0xFFFFFFFF, data >> 32
                 if self.model.values[stowe.COEF_STAGE_LOW] != low:
                     self.write(stowe.COEF_STAGE_LOW, low)
@@ -207,6 +210,16 @@ class Run:
         self.read(stowe.COEF_RAW)
         self.write(stowe.COEF_COMMIT, bank << 12 | column)
         self.read(stowe.COEF_RAW)
+
+    def commit_raw(self, bank, column, data, check):
+        """Commit data with the given check bits, staging only the halves that change."""
+        low, high = data & 0xFFFFFFFF, data >> 32
+        if self.model.values[stowe.COEF_STAGE_LOW] != low:
+            self.write(stowe.COEF_STAGE_LOW, low)
+        if self.model.values[stowe.COEF_STAGE_HIGH] != high:
+            self.write(stowe.COEF_STAGE_HIGH, high)
+        self.write(stowe.COEF_RAW, 0x100 | check)
+        self.write(stowe.COEF_COMMIT, bank << 12 | column)
 
     def read_word(self, bank, column):
         self.write(stowe.COEF_READ_ADDR, bank << 12 | column)
@@ -337,6 +350,143 @@ def unmapped_addresses(run):
                   0x007F, 0x0084, 0x0087, 0x008C, 0x00FF, 0x0107, 0x010F, 0x0112, 0x0200,
                   0x1004, 0x8001, 0xFFFF]
     return [address for address in candidates if address not in run.model.map]
+
+
+# Classifier sweeps
+
+UNITY = stowe.pack_coefficients(4096, 0, 4096, 0)
+SWEEP_WIDTH = 128
+
+# Bases of the search trees. With a window of 32 values above each base,
+# every bit of a feature is seen both ways at every node.
+BAND_BASES = (0, 1370, 2725, 3659, 4064)
+DIFFERENCE_BASES = (-4095, -2357, -16, 1370, 3669, 4064)
+
+# Band pairs of d01, d02, d03, d12, d13 and d23
+DIFFERENCE_PAIRS = ((0, 1), (0, 2), (0, 3), (1, 2), (1, 3), (2, 3))
+
+# Thresholds that give every radix-4 Booth digit of t every bit pattern
+ND_THRESHOLDS = (-256, 255, 0, -1, 34, -35, 72, -73, 106, -107)
+
+
+class PixelStream:
+    """Send explicit pixels as full lines of one strip, with writes between any two.
+
+    The last pixel is held back until the next one or the end, so that the
+    end of the strip can go on it.
+    """
+
+    def __init__(self, run, width):
+        self.run = run
+        self.width = width
+        self.position = 0
+        self.first = True
+        self.held = None
+
+    def _flush(self, flags=0):
+        if self.held is not None:
+            bands, held_flags = self.held
+            self.run.beat(pixel_beat(bands, held_flags | flags))
+            self.held = None
+
+    def pixel(self, bands):
+        self._flush()
+        flags = 0
+        if self.position == 0:
+            flags |= stowe.SOL | (stowe.SOS if self.first else 0)
+        if self.position == self.width - 1:
+            flags |= stowe.EOL
+        self.held = (bands, flags)
+        self.first = False
+        self.position = (self.position + 1) % self.width
+
+    def write(self, address, data):
+        self._flush()
+        self.run.write(address, data)
+
+    def configure(self, writes):
+        self._flush()
+        self.run.configure(writes)
+
+    def read(self, address):
+        self._flush()
+        self.run.read(address)
+
+    def close(self, rng):
+        """Fill the open line with random pixels and end the strip on its last."""
+        while self.position != 0:
+            self.pixel([rng.randrange(4096) for _ in range(4)])
+        self._flush(stowe.EOS)
+        self.first = True
+
+
+def search_nodes(select, base):
+    """Return node writes that bin feature select into leaf min(max(f - base, 0), 31)."""
+    writes = []
+    for n in range(stowe.TREE_NODES):
+        depth = (n + 1).bit_length() - 1
+        position = n + 1 - (1 << depth)
+        threshold = base + (2 * position + 1) * (1 << (4 - depth)) - 1
+        writes.append((stowe.TREE_NODE + n, select | (threshold & 0x1FFF) << 4))
+    return writes
+
+
+def leaf_writes(classes, ambiguous=False):
+    return [(stowe.TREE_LEAF + m, classes(m) | ambiguous << 2) for m in range(stowe.TREE_LEAVES)]
+
+
+def test_nodes(order):
+    """Return node writes that test ND results order[0] to order[3] at depths 0 to 3.
+
+    Depth 4 compares the zero features 14 and 15 with 0 or -1, so both
+    leaves of every last node are used.
+    """
+    writes = []
+    for n in range(stowe.TREE_NODES):
+        depth = (n + 1).bit_length() - 1
+        if depth < 4:
+            setting = 10 + order[depth]
+        else:
+            setting = (14 + (n & 1)) | (-((n >> 1) & 1) & 0x1FFF) << 4
+        writes.append((stowe.TREE_NODE + n, setting))
+    return writes
+
+
+def test_leaf_class(m):
+    """Class of leaf m under test_nodes: the XOR of the results two depths apart."""
+    return ((m >> 4 ^ m >> 2) & 1) << 1 | ((m >> 3 ^ m >> 1) & 1)
+
+
+def feature_bands(rng, select, value):
+    """Return four calibrated bands whose tree feature select equals value."""
+    bands = [rng.randrange(4096) for _ in range(4)]
+    if select < 4:
+        bands[select] = value
+    else:
+        first, second = DIFFERENCE_PAIRS[select - 4]
+        bands[second] = rng.randint(max(0, -value), min(4095, 4095 - value))
+        bands[first] = bands[second] + value
+    return bands
+
+
+def boundary_bands(rng, band_a, band_b, threshold):
+    """Return bands whose ND test lies within a few units of its threshold."""
+    while True:
+        bands = [rng.randrange(4096) for _ in range(4)]
+        if band_a == band_b:
+            return bands
+        total = rng.randint(1, 8190)
+        difference = (threshold * total) // 256 + rng.randint(-3, 3)
+        if (total + difference) % 2:
+            total += 1
+        a, b = (total + difference) // 2, (total - difference) // 2
+        if 0 <= a <= 4095 and 0 <= b <= 4095:
+            bands[band_a], bands[band_b] = a, b
+            return bands
+
+
+def signed_nibbles(values):
+    return sum((value & 0xF) << (4 * i) for i, value in enumerate(values))
 
 
 # Runs
@@ -479,6 +629,10 @@ def config(hidden_units):
     run.line(64, sos=True)
     run.line(64, reads={21: [lambda: run.load(range(1045, 1047), words=shifted_window)]})
 
+    # Invalidate the read-ahead in mid-line at columns with bit 3 set
+    run.line(64, reads={40: [lambda: run.load([1064], words=shifted_window), lambda: run.wait(20)],
+                        57: [lambda: run.write(stowe.WIN_WIDTH, 64), lambda: run.wait(20)]})
+
     # Restart a line in the middle
     run.line(30, eol=False)
     run.line(64)
@@ -530,6 +684,23 @@ def bist(hidden_units):
     run.line(64)
     run.line(64, eos=True)
     run.read(stowe.ECC_DOUBLE)
+
+    # Start it straight after the end of a strip, a read and a commit
+    run.load([7])
+    run.write(stowe.BIST_CTRL, 1)
+    run.read(stowe.BIST_STATUS)
+    run.read_word(0, 7)
+
+    # Start it straight after a CONTROL end of strip in mid-line
+    run.load(range(64))
+    run.line(64, sos=True)
+    run.line(30, eol=False)
+    run.write(stowe.CONTROL, 1)
+    run.write(stowe.BIST_CTRL, 1)
+    run.read(stowe.BIST_STATUS)
+    run.load(range(64))
+    run.strip(2, 64)
+    run.read(stowe.ECC_DOUBLE)
     return run
 
 
@@ -576,17 +747,38 @@ def reset(hidden_units):
     return run
 
 
+# The cleaned codes of row 64 reach the first pending tile while row 67 is
+# near pixel 245, and pix_ready falls about 30 pixels later. tile_ready must
+# start to rise between the two, or the run would wait for it forever.
+STALL_ROW = 67
+STALL_POSITION = 265
+
+
 def backpressure(hidden_units):
     run = Run("backpressure", 0, seed=83, hidden_units=hidden_units)
-    run.setup(256, 128)
+
+    # Give every word a single check bit error, so that the corrected count saturates
+    run.setup(0, 512, columns=[])
+    run.load(range(512), flips=lambda bank, column: 1 << (column + 4 * bank) % 8)
     run.cls_ready(60, seed=7)
-    for row in range(72):
+
+    # Hold the records of tile row 0 until the cleaned codes of row 64 reach
+    # the first tile still pending, then let one through now and then, so
+    # that the morphology stalls on it and its input queue fills.
+    for row in range(70):
+        actions = {}
+        if row == 30:
+            actions[100] = [(stowe.ECC_CORRECTED, 0)]
         if row == 60:
             run.tile_ready(0)
-        if row == 70:
+        if row == 63:
+            actions[50] = [(stowe.DROP_THRESHOLD, 0)]
+        if row == STALL_ROW:
+            actions[STALL_POSITION] = [lambda: run.tile_ready(1, seed=5)]
+        if row == 69:
             run.tile_ready(100)
-        reads = {50: [(stowe.DROP_THRESHOLD, 0)]} if row == 63 else None
-        run.line(128, sos=row == 0, eos=row == 71, reads=reads)
+        run.line(512, sos=row == 0, eos=row == 69, reads=actions)
+    run.read(stowe.ECC_CORRECTED)
     return run
 
 
@@ -638,6 +830,14 @@ def malformed(hidden_units):
     run.write(stowe.CONTROL, 1)
     run.read(stowe.FRAME_ERRORS)
     run.write(stowe.CONTROL, 2)
+    run.read(stowe.FRAME_ERRORS)
+
+    # Open a strip with no line and end it by CONTROL, then by a later sos
+    run.line(1, sol=False, sos=True, eol=False)
+    run.write(stowe.CONTROL, 1)
+    run.read(stowe.STATUS)
+    run.line(1, sol=False, sos=True, eol=False)
+    run.line(24, sos=True, eos=True)
     run.read(stowe.FRAME_ERRORS)
     return run
 
@@ -717,7 +917,118 @@ def strips(hidden_units):
     return run
 
 
-RUNS = [workload, window, idle, slowline, config, bist, reset, backpressure, malformed, strips]
+def classifier(hidden_units):
+    run = Run("classifier", 0, seed=113, hidden_units=hidden_units)
+    rng = random.Random(113)
+    unity = [[UNITY] * stowe.COLUMNS] * 2
+    run.cls_ready(100)
+    run.tile_ready(100)
+    run.configure(scenes.default_registers(hidden_units))
+    run.write(stowe.WIN_START, 0)
+    run.write(stowe.WIN_WIDTH, SWEEP_WIDTH)
+    run.load(range(SWEEP_WIDTH), words=unity)
+
+    # Flip every bit of the code once in each bank
+    check = stored_check(UNITY)
+    for column in range(64):
+        for bank, bit in ((0, column), (1, 63 - column)):
+            if bit < 56:
+                run.commit_raw(bank, column, UNITY ^ 1 << bit, check)
+            else:
+                run.commit_raw(bank, column, UNITY, check ^ 1 << (bit - 56))
+
+    # Flip two check bits in the next eight columns
+    run.load(range(64, 72), words=unity,
+             flips=lambda bank, column: 1 << column % 8 | 1 << (column + 1 + 2 * bank) % 8)
+    for bank, column in ((0, 16), (1, 47), (0, 60), (1, 3), (0, 66)):
+        run.read_word(bank, column)
+
+    # Bin every numeric feature at every node
+    stream = PixelStream(run, SWEEP_WIDTH)
+    stream.configure(leaf_writes(lambda m: m & 3))
+    for select in range(10):
+        low, high = (0, 4095) if select < 4 else (-4095, 4095)
+        for base in BAND_BASES if select < 4 else DIFFERENCE_BASES:
+            stream.configure(search_nodes(select, base))
+            for value in range(max(low, base - 2), min(high, base + 33) + 1):
+                stream.pixel(feature_bands(rng, select, value))
+    stream.read(stowe.ECC_CORRECTED)
+    stream.read(stowe.ECC_DOUBLE)
+
+    # Sweep the ND thresholds and band pairs
+    stream.configure(leaf_writes(test_leaf_class))
+    pairs = [(a, b) for a in range(4) for b in range(4)]
+    for step in range(16):
+        if step % 4 == 0:
+            stream.configure(test_nodes([(step // 4 + depth) % 4 for depth in range(4)]))
+        tests = []
+        for k in range(4):
+            band_a, band_b = pairs[(step + 5 * k) % 16]
+            threshold = ND_THRESHOLDS[(step + 3 * k) % len(ND_THRESHOLDS)]
+            tests.append((band_a, band_b, threshold))
+            stream.write(stowe.ND_TEST + k, band_a | band_b << 2 | (threshold & 0x1FF) << 16)
+        for _ in range(12):
+            for band_a, band_b, threshold in tests:
+                stream.pixel(boundary_bands(rng, band_a, band_b, threshold))
+
+    # Sweep every weight through every value
+    # Each bias centres its sum on the middle of the range for features near 128.
+    stream.configure(leaf_writes(lambda m: m & 3, ambiguous=True))
+    for step in range(16):
+        writes = []
+        for j in range(hidden_units):
+            weights = [stowe.signed(step + 3 * i + 5 * j, 4) for i in range(8)]
+            bias = stowe.clamp(2048 - 128 * sum(weights), -32768, 32767)
+            writes += [(stowe.HIDDEN_WEIGHT + j, signed_nibbles(weights)),
+                       (stowe.HIDDEN_BIAS + j, bias & 0xFFFF)]
+        for k in range(4):
+            weights = [stowe.signed(7 * step + 3 * k + 5 * j + 1, 4) for j in range(hidden_units)]
+            writes.append((stowe.OUTPUT_WEIGHT + k, signed_nibbles(weights[:8])))
+            if hidden_units > 8:
+                writes.append((stowe.OUTPUT_WEIGHT_HIGH + k, signed_nibbles(weights[8:])))
+            writes.append((stowe.OUTPUT_BIAS + k, (-128 * sum(weights)) & 0xFFFF))
+        stream.configure(writes)
+        for _ in range(64):
+            stream.pixel([rng.randrange(4096) for _ in range(4)])
+    stream.close(rng)
+    for address in (stowe.ECC_CORRECTED, stowe.ECC_DOUBLE, stowe.FRAME_ERRORS):
+        run.read(address)
+
+    # Calibrate with extreme gains and offsets
+    extremes = [(0xFFFF, 2047), (0, -2048), (0xFFFF, -2048), (0, 2047),
+                (0x8000, -1), (1, 1), (4096, -2048), (8191, 1000)]
+    words = [[0] * stowe.COLUMNS, [0] * stowe.COLUMNS]
+    for step in range(8):
+        gain, offset = extremes[step]
+        high_gain, high_offset = extremes[7 - step]
+        words[0][256 + step] = stowe.pack_coefficients(gain, offset, high_gain, high_offset)
+        words[1][256 + step] = stowe.pack_coefficients(high_gain, offset, gain, high_offset)
+    run.configure(scenes.default_registers(hidden_units))
+    run.write(stowe.WIN_START, 256)
+    run.write(stowe.WIN_WIDTH, 8)
+    run.load(range(256, 264), words=words)
+    stream = PixelStream(run, 8)
+    for row in range(6):
+        for step in range(8):
+            choices = (0, 4095, 2048, rng.randrange(4096))
+            stream.pixel([choices[(row + band + step) % 4] for band in range(4)])
+    stream.close(rng)
+    run.read(stowe.ECC_DOUBLE)
+
+    # Saturate the double error count
+    # Both words of every pixel carry two flipped check bits.
+    run.write(stowe.WIN_START, 0)
+    run.write(stowe.WIN_WIDTH, 64)
+    run.load(range(64), words=unity, flips=lambda bank, column: 0x11 << bank)
+    stream = PixelStream(run, 64)
+    for _ in range(32768):
+        stream.pixel([rng.randrange(4096) for _ in range(4)])
+    stream.close(rng)
+    run.read(stowe.ECC_DOUBLE)
+    run.read(stowe.ECC_CORRECTED)
+    return run
+
+RUNS = [workload, window, idle, slowline, config, bist, reset, backpressure, malformed, strips, classifier]
 
 
 def main():

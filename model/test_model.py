@@ -8,6 +8,7 @@ import traceback
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import make_cases
 import scenes
 import stowe_model as stowe
 
@@ -148,6 +149,63 @@ def network_sum_by_hand():
     # A tie between outputs 1 and 2 goes to the lower class
     values[stowe.OUTPUT_BIAS + 1] = 57
     expect(stowe.Classifier(values, 8).network(features) == 1, "tie goes to class 1")
+
+
+def sweep_classifier(writes, tests=()):
+    values = {address: 0 for address in range(0x10, 0x90)}
+    for address, data in list(writes) + list(tests):
+        values[address] = data
+    return stowe.Classifier(values, 6)
+
+
+@check
+def search_tree_bins():
+    rng = random.Random(4)
+    for select, base in ((0, 0), (3, 4064), (4, -4095), (9, -16), (6, 1370)):
+        low, high = (0, 4095) if select < 4 else (-4095, 4095)
+        classifier = sweep_classifier(make_cases.search_nodes(select, base))
+        for value in range(max(low, base - 2), min(high, base + 33) + 1):
+            bands = make_cases.feature_bands(rng, select, value)
+            expect(classifier.features(bands)[0][select] == value, f"feature {select} is {value}")
+            leaf = classifier.walk(classifier.features(bands)[0])
+            expect(leaf == min(max(value - base, 0), 31), f"feature {select} value {value} in leaf {leaf}")
+
+
+@check
+def nd_thresholds_cover_booth_digits():
+    seen = set()
+    for threshold in make_cases.ND_THRESHOLDS:
+        bits = [0] + [(threshold >> i) & 1 for i in range(9)] + [(threshold >> 8) & 1]
+        seen |= {(digit, bits[2 * digit + 2] << 2 | bits[2 * digit + 1] << 1 | bits[2 * digit])
+                 for digit in range(5)}
+    expect(len(seen) == 32, f"{len(seen)} of 32 digit patterns")
+
+
+@check
+def test_tree_combines_results():
+    rng = random.Random(5)
+    order = [2, 0, 3, 1]
+    tests = [(stowe.ND_TEST + k, rng.randrange(4) | rng.randrange(4) << 2 | (rng.randrange(512) << 16))
+             for k in range(4)]
+    classifier = sweep_classifier(make_cases.test_nodes(order)
+                                  + make_cases.leaf_writes(make_cases.test_leaf_class), tests)
+    for _ in range(200):
+        bands = [rng.randrange(4096) for _ in range(4)]
+        results = classifier.features(bands)[0][10:14]
+        first, second, third, fourth = (results[k] for k in order)
+        expected = (first ^ third) << 1 | (second ^ fourth)
+        expect(classifier.classify(bands) == (expected, False), f"results {results}")
+
+
+@check
+def boundary_bands_near_threshold():
+    rng = random.Random(6)
+    for band_a, band_b, threshold in ((0, 1, 34), (3, 2, -256), (1, 3, 255), (2, 0, -1)):
+        for _ in range(50):
+            bands = make_cases.boundary_bands(rng, band_a, band_b, threshold)
+            a, b = bands[band_a], bands[band_b]
+            margin = (a - b) * 256 - threshold * (a + b)
+            expect(abs(margin) <= 4 * 256 + abs(threshold), f"margin {margin}")
 
 
 # Morphology

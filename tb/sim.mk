@@ -4,7 +4,7 @@ RTL_FILES ?= $(wildcard rtl/*.sv)
 
 SIM_DIR := build/sim
 SIM_BIN := $(SIM_DIR)/obj/Vstowe_csc_tb
-SIM_RUNS := workload window idle slowline config bist reset backpressure malformed strips
+SIM_RUNS := workload window idle slowline config bist reset backpressure malformed strips classifier
 SIM_PERIOD_NS := 8.695
 
 SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -12,6 +12,11 @@ module stowe_csc_tb;
   localparam int TAIL_CYCLES = 2_000;
   localparam int QUIET_CYCLES = 256;
   localparam int PROGRESS_INTERVAL = 20_000;
+  localparam int CLASS_LATENCY_LIMIT = 16;
+  localparam int CLEAN_EXCESS_LIMIT = 64;
+  localparam int REFETCH_WAIT_LIMIT = 10;
+  localparam int PIXEL_CYCLES = 2;
+  localparam real KPIXEL_CYCLES_LIMIT = 2000.0;
   localparam logic [31:0] NO_PIXEL = 32'hFFFF_FFFF;
 
   // stimulus commands
@@ -129,6 +134,16 @@ module stowe_csc_tb;
   logic [31:0] cls_random;
   logic [31:0] tile_random;
   bit ready_always_high;
+  bit cls_always_high;
+
+  // stream shape and pix_ready waits
+  bit stream_regular;
+  bit previous_kept;
+  logic [63:0] previous_word;
+  bit after_reset;
+  int leave_edge;
+  bit idle_since_drain;
+  int waits_checked;
 
   // output pointers and counts
   int unf_pointer;
@@ -295,6 +310,41 @@ module stowe_csc_tb;
     cycle_bound = 3 * estimate + 500_000;
   endtask
 
+  // Find out whether every line is closed by eol and every strip by eos.
+  // The cleaned latency bound holds only for such streams, so a discarded
+  // pixel, a start of line or strip inside an open one, or a CONTROL end of
+  // strip leaves the bound unchecked. So does a write inside a line, because
+  // it holds the pixels that complete the neighbourhood of the row above.
+  task automatic scan_stream();
+    logic [127:0] entry;
+    logic [63:0] word;
+    bit line_open;
+    bit strip_open;
+    stream_regular = 1'b1;
+    line_open = 1'b0;
+    strip_open = 1'b0;
+    for (int i = 0; i < stim_length && stream_regular; i++) begin
+      entry = stim[i];
+      word = entry[63:0];
+      if (entry[127:120] == COMMAND_RESET) begin
+        line_open = 1'b0;
+        strip_open = 1'b0;
+      end else if (entry[127:120] == COMMAND_BEAT || entry[127:120] == COMMAND_BEAT_AT) begin
+        if (word[49:48] == 2'd0) begin
+          if (entry[95:64] == NO_PIXEL) stream_regular = 1'b0;
+          if (word[52] && strip_open) stream_regular = 1'b0;
+          if (word[50] && line_open) stream_regular = 1'b0;
+          if (word[50] || word[52]) strip_open = 1'b1;
+          if (word[50]) line_open = 1'b1;
+          if (word[51] || word[53]) line_open = 1'b0;
+          if (word[53]) strip_open = 1'b0;
+        end else if (word[49:48] == 2'd1) begin
+          if (line_open || (word[15:0] == 16'h0001 && word[16] && strip_open)) stream_regular = 1'b0;
+        end
+      end
+    end
+  endtask
+
   // Step past the next reset entry of every stream
   task automatic skip_to_reset_entries();
     while (exp_unf[unf_pointer][63:56] == KIND_OUTPUT) unf_pointer++;
@@ -347,6 +397,11 @@ module stowe_csc_tb;
     if (pixel < kept_count) begin
       class_latency_max = larger(class_latency_max, transfer_edge - accept_edge[pixel]);
       class_samples++;
+      if (cls_always_high && transfer_edge - accept_edge[pixel] > CLASS_LATENCY_LIMIT) begin
+        fail($sformatf("unfiltered code of pixel %0d left %0d cycles after its acceptance, limit %0d",
+                       pixel, transfer_edge - accept_edge[pixel], CLASS_LATENCY_LIMIT));
+        return;
+      end
     end
     unf_pointer++;
     unf_matched++;
@@ -386,6 +441,9 @@ module stowe_csc_tb;
     if (clean_samples == 0 || transfer_edge - accept_edge[pixel] - three_lines > clean_excess_max)
       clean_excess_max = transfer_edge - accept_edge[pixel] - three_lines;
     clean_samples++;
+    if (ready_always_high && stream_regular && transfer_edge - accept_edge[pixel] - three_lines > CLEAN_EXCESS_LIMIT)
+      fail($sformatf("cleaned code of pixel %0d left %0d cycles after three line periods, limit %0d",
+                     pixel, transfer_edge - accept_edge[pixel] - three_lines, CLEAN_EXCESS_LIMIT));
   endtask
 
   task automatic check_tile(input logic [63:0] word);
@@ -416,7 +474,44 @@ module stowe_csc_tb;
     end
   endtask
 
+  // Check the pix_ready waits that the interface document bounds. A kept
+  // pixel that continues its line is taken two cycles after the pixel before
+  // it, or in the cycle after it is presented if it comes later. After a
+  // commit, a window write or a reset, pix_ready may stay low for ten cycles
+  // while the words are fetched again. A start of line is left out unless a
+  // drain has emptied the back end, because it may wait for the morphology.
+  task automatic check_wait(input int transfer_edge);
+    bit refetch_write;
+    int limit_edge;
+    string after;
+    if (!ready_always_high) return;
+    if (beat_word[49:48] != 2'd0 || beat_pixel == NO_PIXEL) return;
+
+    refetch_write = previous_word[49:48] == 2'd1 && (previous_word[15:0] == 16'h0103
+                    || previous_word[15:0] == 16'h0004 || previous_word[15:0] == 16'h0005);
+    if ((refetch_write || after_reset) && (!beat_word[50] || idle_since_drain)) begin
+      limit_edge = (after_reset ? leave_edge : last_accept_edge) + REFETCH_WAIT_LIMIT + 1;
+      after = after_reset ? "leaving reset" : "a commit or window write";
+    end else if (!beat_word[50] && previous_kept) begin
+      limit_edge = last_accept_edge + PIXEL_CYCLES;
+      after = "the previous pixel of its line";
+    end else begin
+      return;
+    end
+    limit_edge = larger(limit_edge, beat_earliest + 1);
+    waits_checked++;
+    if (transfer_edge > limit_edge)
+      fail($sformatf("pixel %0d accepted at edge %0d after %s, %0d edges later than allowed",
+                     beat_pixel, transfer_edge, after, transfer_edge - limit_edge));
+  endtask
+
   task automatic accept_beat(input int transfer_edge);
+    check_wait(transfer_edge);
+    if (failed) return;
+    previous_kept = beat_word[49:48] == 2'd0 && beat_pixel != NO_PIXEL;
+    previous_word = beat_word;
+    if (previous_kept) idle_since_drain = 1'b0;
+    after_reset = 1'b0;
     last_accept_edge = transfer_edge;
     accepted_edge = transfer_edge;
     quiet_count = 0;
@@ -461,13 +556,20 @@ module stowe_csc_tb;
   endfunction
 
   task automatic print_figures();
+    real kpixel_cycles;
     if (run_name == "workload") begin
-      if (pixel_count == 0)
+      if (pixel_count == 0) begin
         fail("workload accepted no pixel, cycles_per_kpixel cannot be measured");
-      else
-        $display("FIGURE cycles_per_kpixel %0.3f",
-                 1000.0 * real'(last_pixel_edge - first_pixel_edge + 2) / real'(pixel_count));
+        return;
+      end
+      kpixel_cycles = 1000.0 * real'(last_pixel_edge - first_pixel_edge + 2) / real'(pixel_count);
+      $display("FIGURE cycles_per_kpixel %0.3f", kpixel_cycles);
+      if (kpixel_cycles > KPIXEL_CYCLES_LIMIT) begin
+        fail($sformatf("workload took %0.3f cycles per 1,000 pixels, limit %0.0f", kpixel_cycles, KPIXEL_CYCLES_LIMIT));
+        return;
+      end
     end
+    $display("checked the pix_ready wait of %0d pixels", waits_checked);
     if (!ready_always_high) return;
     if (class_samples > 0)
       $display("FIGURE class_latency_cycles %0d", class_latency_max);
@@ -517,7 +619,10 @@ module stowe_csc_tb;
             COMMAND_CLS_READY: begin
               cls_percent = int'(command[71:64]);
               cls_random = seed_random(command[119:96]);
-              if (cls_percent < 100) ready_always_high = 1'b0;
+              if (cls_percent < 100) begin
+                ready_always_high = 1'b0;
+                cls_always_high = 1'b0;
+              end
               command_index++;
             end
             COMMAND_TILE_READY: begin
@@ -584,6 +689,10 @@ module stowe_csc_tb;
         STATE_RESET: begin
           if (next_edge >= reset_first_low + reset_length) begin
             rst_n = 1'b1;
+            leave_edge = reset_first_low + reset_length + 3;
+            after_reset = 1'b1;
+            previous_kept = 1'b0;
+            previous_word = '0;
             if (reset_by_command) command_index++;
             engine = STATE_FETCH;
           end else begin
@@ -594,6 +703,7 @@ module stowe_csc_tb;
 
         STATE_DRAIN: begin
           if (drained()) begin
+            idle_since_drain = 1'b1;
             command_index++;
             engine = STATE_FETCH;
           end else begin
@@ -705,6 +815,10 @@ module stowe_csc_tb;
           fail($sformatf("class beat %08h has neither half valid", cls_data));
           return;
         end
+        if ((!cls_data[0] && cls_data[15:0] != 16'h0) || (!cls_data[16] && cls_data[31:16] != 16'h0)) begin
+          fail($sformatf("class beat %08h has a half that is not valid but not zero", cls_data));
+          return;
+        end
         if (cls_data[0]) check_unfiltered(cls_data[15:0], next_edge);
         if (cls_data[16]) check_cleaned(cls_data[31:16], next_edge);
       end
@@ -783,6 +897,14 @@ module stowe_csc_tb;
     cls_random = 32'h1;
     tile_random = 32'h1;
     ready_always_high = 1'b1;
+    cls_always_high = 1'b1;
+    stream_regular = 1'b1;
+    previous_kept = 1'b0;
+    previous_word = '0;
+    after_reset = 1'b0;
+    leave_edge = 0;
+    idle_since_drain = 1'b1;
+    waits_checked = 0;
     unf_pointer = 0;
     clean_pointer = 0;
     tile_pointer = 0;
@@ -819,6 +941,9 @@ module stowe_csc_tb;
     if (!failed) load_cases();
     if (!failed) begin
       estimate_bound();
+      scan_stream();
+      if (!stream_regular)
+        $display("some lines or strips are not closed by eol or eos, so cleaned latency is not bounded");
 
       // Split the period on the 1 ps grid so that it adds up exactly.
       low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
