@@ -68,7 +68,7 @@ proc plan_for {height} {
   global big_w big_h small_w small_h
   set height [snap_y $height]
   set width [snap_x [expr {$::aspect * $height}]]
-  set row_w [expr {2 * $big_w}]
+  set row_w [expr {2 * $big_w + $::macro_gap_um}]
   set west [snap_x [expr {$::west_strip_share * ($width - $row_w)}]]
   set east [expr {$west + $row_w}]
   set channel [snap_y $::channel_um]
@@ -80,15 +80,17 @@ proc plan_for {height} {
   set band_high $north_inner_y
 
   # Macros: name x y orientation
+  # The two macros of a row stand a few microns apart: where they abut, the
+  # kit's deck marks Metal1 and N-well spacing between their edge shapes.
   set macros {}
   lappend macros [list a2 $west $north_edge_y R0]
-  lappend macros [list a3 [expr {$west + $big_w}] $north_edge_y R0]
+  lappend macros [list a3 [expr {$west + $big_w + $::macro_gap_um}] $north_edge_y R0]
   lappend macros [list a0 $west $north_inner_y MX]
-  lappend macros [list a1 [expr {$west + $big_w}] $north_inner_y MX]
+  lappend macros [list a1 [expr {$west + $big_w + $::macro_gap_um}] $north_inner_y MX]
   lappend macros [list b0 $west $south_inner_y R0]
-  lappend macros [list b1 [expr {$west + $big_w}] $south_inner_y R0]
+  lappend macros [list b1 [expr {$west + $big_w + $::macro_gap_um}] $south_inner_y R0]
   lappend macros [list b2 $west $south_edge_y MX]
-  lappend macros [list b3 [expr {$west + $big_w}] $south_edge_y MX]
+  lappend macros [list b3 [expr {$west + $big_w + $::macro_gap_um}] $south_edge_y MX]
 
   # Line buffers sit on the inner south row at its east end, pins north
   # They stop where the row stops, so the east strip stays open from north

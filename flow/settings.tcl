@@ -6,6 +6,7 @@ set ::aspect 1.5
 set ::channel_um 120.0
 set ::halo_logic_um 20.0
 set ::halo_channel_um 40.0
+set ::macro_gap_um 4.8
 set ::west_strip_share 0.36
 set ::site_w 0.48
 set ::row_h 3.78
