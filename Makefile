@@ -26,7 +26,7 @@ $(BUILD)/stamps/%.sha: % FORCE
 	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
 FORCE:
 
-.PHONY: all cases cases-check model-test synth floorplan place cts route final signoff picture check-floorplan check-floorplan-fails equiv early bench function power-ratios power-ratios-fails ci clean
+.PHONY: all cases cases-check model-test synth floorplan place cts route final signoff picture check-floorplan check-floorplan-fails equiv views early bench function power-ratios power-ratios-fails ci clean
 
 all: place
 
@@ -85,6 +85,15 @@ $(FLOW)/final.def: $(FLOW)/8_eco_shift.odb $(FLOW_COMMON) $(call stamp,flow/fini
 $(FLOW)/final.gds: $(FLOW)/final.def $(call stamp,flow/def2gds.py)
 	$(PYTHON_EXE) flow/def2gds.py $(FLOW)/final.def $@
 
+VIEW_CORNERS := slow typ fast
+$(addprefix $(FLOW)/stowe_csc_,$(addsuffix .lib,$(VIEW_CORNERS))): $(FLOW)/stowe_csc_%.lib: $(FLOW)/final.def $(call stamp,flow/timing_view.tcl)
+	VIEW_CORNER=$* $(FLOW_ENV) $(ROUTER) flow/timing_view.tcl 2>&1 | tee $(FLOW)/view_$*.log
+
+# Views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC
+views: $(FLOW)/final.gds $(addprefix $(FLOW)/stowe_csc_,$(addsuffix .lib,$(VIEW_CORNERS)))
+	cp constraints/func.sdc constraints/shift.sdc $(FLOW)/
+	ls -l $(FLOW)/final.gds $(FLOW)/stowe_csc.lef $(FLOW)/stowe_csc_*.lib $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/func.sdc $(FLOW)/shift.sdc
+
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/4_place.odb
 final: $(FLOW)/final.gds
@@ -135,9 +144,9 @@ power-ratios: $(addprefix $(BUILD)/signoff-power-,$(addsuffix /report.json,$(POW
 power-ratios-fails: $(BUILD)/signoff-power-workload/report.json
 	! $(PYTHON) scripts/power_ratios.py --workload $< --idle $< --window $<
 
-# Testbench, mutants and lock as sign-off judges them
+# Testbench, mutants, coverage and lock as sign-off judges them
 function:
-	signoff run signoff/stowe_csc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function
+	signoff run signoff/stowe_csc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-function
 
 # Everything that a landing must pass
 ci:

@@ -21,7 +21,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the drivers, which the chip
+# supplies, so that no arc counts the driver twice.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # On-chip variation

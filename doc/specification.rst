@@ -389,3 +389,41 @@ twelve edges after its pixel is accepted, so the cleaned latency is
 three line periods plus 23 cycles against 64. The three end-of-line
 slots and the three zero lines of a strip run at one slot a cycle in
 the free cycles between pixels.
+
+Power grid
+~~~~~~~~~~
+
+Each rail is fed only at its six TopMetal1 taps, three on the north edge
+and three on the south edge at W/6, W/2 and 5W/6. A TopMetal1 spine of
+2 x 20 um runs from each north tap to the south tap below it, and
+narrower straps (2 x 6 um) lie at W/18 between them, one in each strip.
+The Metal1 rails join every TopMetal1 strap they cross through a via
+stack. Metal5 straps lie only over the macros, at a 25 um pitch, where
+they cross the macros' Metal4 supply bars and tie the TopMetal1 straps
+together. Between the macros Metal5 stays free for signals. The line
+buffers are not rotated, so their supply bars run upright like those
+of the coefficient macros and the same straps reach them.
+
+The specification allows 2% per rail at 1.25 times full-load power,
+which the sign-off holds as 1.6% at full load. The first routed layout
+dropped 7.0 mV on VDD and 6.6 mV on VSS at 32.8 mW, 0.58% of 1.2 V, or
+0.73% at 1.25 times full load, so the grid leaves a wide margin and the
+Metal5 straps over the macros need not be denser.
+
+Power modes
+~~~~~~~~~~~
+
+In idle the root gates are closed, so only the clock up to them, the
+ingress, the ungated flags and leakage remain. In the 512-pixel window
+the pipeline works a quarter of the time and its gates close between
+pixels. Both are measured against full load from the activity of their
+testbench runs on the final netlist, with the sign-off's power analysis
+and ``make power-ratios``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit fe2c6b3. The outline that the 56% rule gives
+from the frozen synthesis is 2137.44 by 1425.06 um, a die area of
+3,045,980 um2. Any later change of the RTL needs a reason from a report,
+a review or a failing test.

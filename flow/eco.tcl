@@ -28,8 +28,8 @@ global_route -start_incremental
 # The shift pass repairs hold alone, on the scan paths and the ports
 # that only that mode times.
 if {$mode eq "func"} {
-  repair_design
-  repair_timing -setup -repair_tns 100
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
+  repair_timing -setup -repair_tns 100 -setup_margin $::eco_setup_margin
 }
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement

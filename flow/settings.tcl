@@ -37,6 +37,13 @@ set ::clock_cluster_size 8
 set ::clock_cluster_diameter 60
 set ::hold_margin 0.05
 
+# Repair margins on the routed design
+# Global-route parasitics read lighter than extraction, so the ECO repairs
+# to a margin that extraction then uses up.
+set ::eco_setup_margin 0.10
+set ::eco_slew_margin 20
+set ::eco_cap_margin 20
+
 # Routing
 set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set ::fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

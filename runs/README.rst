@@ -1,0 +1,66 @@
+Layout runs
+===========
+
+Each row is a run that decided something. WNS, TNS and hold are in ns at
+the slow corner for setup and the fast corner for hold, from the stage
+named; overflow is the global router's; DRC counts the router's markers
+and, once there is a GDS, the sign-off deck's. Area is the placed cell
+area with macros as the layout reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`01 <01_sizing>`
+     - 3884442
+     - synthesis
+     - -1.30 (estimate)
+     -
+     -
+     -
+     -
+     - 1,952,027
+   * - :doc:`02 <02_first_placement>`
+     - 3884442
+     - placement
+     - 0.564
+     - 0
+     -
+     -
+     -
+     - 2,114,950
+   * - :doc:`03 <03_route_congestion>`
+     - 7971db3
+     - global route, stopped
+     - 0.138 (tree)
+     - 0
+     - 0.051
+     - 274% at the mask buffer
+     -
+     - 2,168,785
+   * - :doc:`04 <04_first_signoff>`
+     - 44af867
+     - GDS, sign-off
+     - -0.068
+     - -0.119
+     - -0.010 (shift)
+     - none
+     - 0, 0
+     - 2,168,647
+   * - :doc:`05 <05_eco>`
+     - 87bf087
+     - ECO, partial sign-off
+     - met
+     - 0
+     - met
+     - none
+     - 0
+     -
