@@ -67,7 +67,7 @@ $(FLOW)/3_grid.odb: $(FLOW)/2_scan.odb $(FLOW_COMMON) $(call stamp,flow/power_gr
 $(FLOW)/4_place.odb: $(FLOW)/3_grid.odb $(FLOW_COMMON) $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/report_regions.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/place.tcl 2>&1 | tee $(FLOW)/4_place.log
 
-$(FLOW)/5_cts.odb: $(FLOW)/4_place.odb $(FLOW_COMMON) $(call stamp,flow/cts.tcl tools/hooks/cts.tcl)
+$(FLOW)/5_cts.odb: $(FLOW)/4_place.odb $(FLOW_COMMON) $(call stamp,flow/cts.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/cts.tcl 2>&1 | tee $(FLOW)/5_cts.log
 
 $(FLOW)/6_route.odb: $(FLOW)/5_cts.odb $(FLOW_COMMON) $(call stamp,flow/route.tcl)

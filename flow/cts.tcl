@@ -8,15 +8,10 @@ set_thread_count $::env(FLOW_THREADS)
 # Build the tree below the clock mux, root gates and unit gates
 # Liberty allows a fanout of 8 on IHP, clock nets included, so leaf clusters
 # hold 8 sinks at most.
-# The tool layer may add options of its own router (FLOW_HOOKS).
-set ::cts_options {}
-if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/cts.tcl]} {
-  source $::env(FLOW_HOOKS)/cts.tcl
-}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
-  -sink_clustering_max_diameter $::clock_cluster_diameter -balance_levels {*}$::cts_options
+  -sink_clustering_max_diameter $::clock_cluster_diameter -balance_levels
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement

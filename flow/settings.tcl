@@ -42,7 +42,7 @@ set ::hold_margin 0.05
 # to a margin that extraction then uses up.
 set ::eco_setup_margin 0.10
 set ::eco_slew_margin 20
-set ::eco_cap_margin 30
+set ::eco_cap_margin 20
 
 # Routing
 set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
