@@ -3,7 +3,7 @@
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 LAYPNR ?= /usr/local/bin/laypnr
-ROUTER ?= FLOW_HOOKS=tools/hooks $(LAYPNR) -no_init -exit
+ROUTER ?= $(LAYPNR) -no_init -exit
 
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 
