@@ -64,3 +64,21 @@ area with macros as the layout reports it.
      - none
      - 0
      -
+   * - :doc:`06 <06_final_signoff>`
+     - 436bff5
+     - GDS, whole sign-off
+     - met
+     - 0
+     - met
+     - none
+     - 0, 0
+     -
+   * - :doc:`07 <07_bounded_tree>`
+     - 8bd0187
+     - ECO, partial sign-off
+     - -0.990
+     - -38.87
+     -
+     - none
+     - 0
+     -
