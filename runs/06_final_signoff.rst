@@ -13,6 +13,7 @@ sign-off in both modes at every corner, with ``--record``.
   FAIL  clocks       9 of 10 items passed
         fail port_skew/func/slow_1p08V_125C/clk: 0.62255 ns (at most 0.5), u_front.u_bank_a.u_sram_2.wen$_DFF_P_/CLK at 3.3, mean 2.678; 2 of 490 port registers over
   OPEN  mutants      1 of 2 items passed (24 of 30 caught)
+  FAIL  goals        bench_max_clean_latency_excess_cycles: 303 (at most 64), from test=classifier
   PASS  gatesim      22 of 22 items passed
   PASS  lvs, ir, power, routing, antenna, equiv, rtl, crossings, coverage, grid, macros, placement
 
