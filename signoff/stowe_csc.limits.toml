@@ -83,3 +83,9 @@ max = 16
 [[goal]]
 figure = "bench_max_clean_latency_excess_cycles"
 max = 64
+
+# Outline at RTL freeze: 2137.44 x 1425.06 um at 1.5:1, the 56% starting
+# utilization of the area left by macros and keep-outs
+[[goal]]
+figure = "die_area_um2"
+max = 3046000
