@@ -11,6 +11,7 @@
     "rtl/secded_decode.sv",
     "rtl/coef_bank.sv",
     "rtl/coef_prefetch.sv",
+    "rtl/beat_port.sv",
     "rtl/ingress.sv",
     "rtl/calibration.sv",
     "rtl/front_end.sv",
@@ -18,6 +19,7 @@
     "rtl/decision_tree.sv",
     "rtl/carry_save_tree.sv",
     "rtl/network.sv",
+    "rtl/write_line.sv",
     "rtl/classifier.sv",
     "rtl/sync_fifo.sv",
     "rtl/morphology.sv",

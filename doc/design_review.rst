@@ -220,3 +220,115 @@ Review of the changed plan
      - The specification derives the outline and regions from the
        synthesis.
      - floorplan check in CI
+
+Review of the beat register and the write line
+----------------------------------------------
+
+The change that adds a beat register at the west edge and carries
+register writes down the pipeline was reviewed in the same way before
+its RTL was written. Every finding below is fixed in the specification,
+the interface document and the RTL. W6 leaves one decision open: the
+starting utilization of the frozen outline is now above 56%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - With ``pix_ready`` set from an empty beat register, a beat was
+       accepted and then waited for the read-ahead after reset, a
+       refetch, a strip drain or a short line's padding. A pixel with
+       sos right after eos left about 6,100 cycles after acceptance,
+       against 16.
+     - serious
+     - ``pix_ready`` stays a decision on the presented beat, one cycle
+       ahead, and the beat register only copies the presented beat, so
+       every wait still comes before acceptance. Only the port
+       registers and the calibration root enable see the pixel port.
+     - class latency figure of every run (14); port fan-out of the
+       synthesized netlist
+   * - W2
+     - Writes that land at edge 1 are one edge late for the beat right
+       behind them when the ingress or the read-ahead acts on them: a
+       pixel behind COEF_COMMIT took the old word, and one behind
+       COEF_READ_ADDR spoilt the read-back word.
+     - serious
+     - CONTROL, WIN_START, WIN_WIDTH, COEF_COMMIT, COEF_READ_ADDR and
+       BIST_CTRL keep the interlock of the read-ahead and hold the next
+       beat for three cycles. Only the other writes take two cycles.
+     - ``test=config``, ``test=bist``; assertion that no pixel is taken
+       behind an invalidation or during a read-back
+   * - W3
+     - The cleaned-latency derivation counted two cycles a write and
+       fourteen a read, neither of which holds, and a burst of more
+       than 20 writes inside a line breaks three line periods plus 64
+       cycles whatever the block does.
+     - serious
+     - The interface states the cleaned bounds from the acceptance of
+       the last pixel that a code depends on, and derives the line
+       period form from them with the cost of each kind of beat.
+     - cleaned latency figure of every run; ``test=classifier`` (165,
+       from bursts of up to 67 writes inside lines)
+   * - W4
+     - The write table did not match the RTL: a tree level looks up its
+       node's children an edge early, and the hidden weights are read
+       at edges 6 and 7 only. "Applied at edge" had two readings, and
+       under one of them tree levels 2 to 5 took the write an edge
+       late.
+     - serious
+     - A write lands at edge ``e`` when the register holds it from
+       ``e`` on, taken from line stage ``e - 1``. The table gives the
+       read edges of the RTL and the rule
+       ``max(U) - 2 <= e <= min(U) + 1``.
+     - ``test=classifier``; one assertion for each group, and one for
+       the spacing of pixels and write tokens
+   * - W5
+     - A ``pix_ready`` high in idle kept the calibration branch awake,
+       and a write token on the stopped classifier clock could wait
+       for ever, with a read behind it.
+     - serious
+     - ``pix_ready`` is low in idle as before. The write line runs on
+       ``clk_core`` with a gate for each stage.
+     - ``test=idle``; the idle power ratio is not measured again until
+       a new layout exists
+   * - W6
+     - Nine stages of 49 bits and the beat register add about 500
+       flip-flops, which the frozen outline did not plan for.
+     - serious
+     - The line carries a flag, the address's low byte and only the
+       data bits that a later stage reads, and ends at stage 9: 316
+       flip-flops. The cell budget gives 39,564 cells and 7,749
+       flip-flops, a starting utilization of 58.1% in the frozen
+       outline.
+     - synthesis report; placement of the current netlist still to run
+   * - W7
+     - Beats held in the beat register across a reset or a long wait
+       were dropped or applied after the reset window, and a read held
+       behind a memory test returned a later state.
+     - serious
+     - None needed once acceptance is unchanged: a beat is accepted
+       only when it is taken at once.
+     - ``test=reset``, ``test=bist``
+   * - W8
+     - ``tile_ready`` reaches the record queue and the records-ahead
+       counter of the tile statistics, which the specification did not
+       list among the east registers.
+     - minor
+     - The specification lists every register that ``cls_ready`` and
+       ``tile_ready`` reach. All lie within 150 um of the east edge,
+       so no record head is added to ``tile_out``.
+     - port fan-out of the synthesized netlist; sign-off port skew
+   * - W9
+     - The counting edge of FRAME_ERRORS, the capture edge of a read
+       and the cleaned bound of the last rows and columns were not
+       stated.
+     - minor
+     - The specification gives them: FRAME_ERRORS counts at
+       acceptance, a read captures the state after edge 0 at edge 1,
+       and the interface bounds every cleaned code.
+     - cleaned latency figure of every run

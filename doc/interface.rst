@@ -495,13 +495,28 @@ every register. All registers take their reset value on every reset.
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every register write is applied in stream order. A write beat is
-accepted only when no earlier pixel is still in the calibration,
-feature or classifier stages, so every pixel accepted before a write
-uses the old values and every pixel after it the new ones. After a
-COEF_READ_ADDR write the next beat waits until COEF_READ_LOW and
-COEF_READ_HIGH hold the word. A read of ECC_CORRECTED, ECC_DOUBLE or
-FRAME_ERRORS counts every pixel accepted before it.
+Every register write is applied in stream order: every pixel accepted
+before a write uses the old values and every pixel after it the new
+ones. No write waits for earlier pixels to finish. A write to ND_TEST,
+TREE_NODE, TREE_LEAF, HIDDEN_WEIGHT, HIDDEN_BIAS, OUTPUT_WEIGHT,
+OUTPUT_WEIGHT_HIGH, OUTPUT_BIAS, COEF_STAGE_LOW, COEF_STAGE_HIGH,
+COEF_RAW, CLOUD_CLASSES or DROP_THRESHOLD, or to a read-only or
+unlisted address, takes two cycles of the stream like a pixel.
+
+A write to CONTROL, WIN_START, WIN_WIDTH, COEF_COMMIT, COEF_READ_ADDR or
+BIST_CTRL acts on the coefficient read-ahead or the line state, and
+waits for it. It is accepted once the words of the pixel before it have
+been read ahead, six cycles after that pixel, and the next beat waits
+at least four cycles after it. After COEF_COMMIT, WIN_START and
+WIN_WIDTH the next pixel waits while its words are fetched again (see
+Coefficient words), and after COEF_READ_ADDR the next beat waits until
+COEF_READ_LOW and COEF_READ_HIGH hold the word.
+
+A read returns the registers as they are after every earlier beat has
+taken effect. It is accepted no earlier than ten cycles after a write
+to ND_TEST to OUTPUT_BIAS, and only once the response of the previous
+read has left. A read of ECC_CORRECTED, ECC_DOUBLE or FRAME_ERRORS
+counts every pixel accepted before it.
 
 WIN_START, WIN_WIDTH, CLOUD_CLASSES and DROP_THRESHOLD read back at
 once, but the block uses the values that they hold when a strip
@@ -595,11 +610,55 @@ Latency and throughput
 Pixels of in-order lines back to back are accepted at one every two
 cycles with no gap at line ends. The unfiltered code of a pixel leaves
 at most 16 cycles after the edge that accepted the pixel when
-``cls_ready`` is high. A cleaned code leaves at most three line periods
-plus 64 cycles after its pixel was accepted, where the line period is
-the time between the acceptance of a pixel and of the pixel one row
-below it, when both ready inputs stay high, lines are closed by eol,
-strips by eos, and no register write falls inside a line. A write
-inside a line holds the pixels behind it until the pipeline has
-drained, and the codes of the rows above wait for them. Records and responses are held back only by
-``tile_ready`` and ``cls_ready``.
+``cls_ready`` is high.
+
+The cleaned code of pixel ``(r, c)`` depends on the pixels up to
+``(r+3, c+3)``. In a strip of ``L`` lines of ``W`` pixels, with lines
+closed by eol, the strip closed by eos and both ready inputs high, it
+leaves within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pixel
+     - leaves at most this many cycles
+     - after the acceptance of
+   * - ``c <= W-4``, ``r <= L-4``
+     - 17
+     - ``(r+3, c+3)``
+   * - ``c >= W-3``, ``r <= L-4``
+     - ``c + 21 - W`` (18 to 20)
+     - ``(r+3, W-1)``
+   * - ``r >= L-3``
+     - ``24 + (r+3-L) (W+3) + c``
+     - the last pixel of the strip
+
+Take the line period as the time between the acceptance of a pixel and
+of the pixel one row below it. When no other beat falls among the three
+pixels that follow ``(r+3, c)``, ``(r+3, c+3)`` is accepted six cycles
+after ``(r+3, c)``, and the cleaned code leaves within three line
+periods plus 23 cycles of the acceptance of ``(r, c)``. A beat among
+those pixels delays the next one by its own cost:
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat between two pixels of a line
+     - cycles it adds
+   * - write that takes two cycles (see When settings take effect)
+     - 2
+   * - read
+     - 2, or 6 right behind another read, or 10 right behind a write to
+       ND_TEST to OUTPUT_BIAS
+   * - CONTROL
+     - 8
+   * - COEF_READ_ADDR
+     - 11
+   * - COEF_COMMIT, WIN_START, WIN_WIDTH
+     - 12
+
+The cleaned code therefore leaves within three line periods plus 64
+cycles while the beats among those pixels add at most 41 cycles, for
+example 20 writes to classifier registers. Beats between lines add
+nothing. Records and responses are held back only by ``tile_ready``
+and ``cls_ready``.

@@ -21,9 +21,9 @@ Units
      - module
      - job
    * - ingress
-     - ``ingress``
-     - beat decoder, column, line and strip state, window, credit,
-       configuration bus, read responses
+     - ``ingress``, ``beat_port``
+     - port registers, beat decoder, column, line and strip state,
+       window, credit, configuration bus, read responses
    * - coefficient banks A, B
      - ``coef_bank``, ``coef_prefetch``, ``secded_encode``,
        ``secded_decode``, ``sram_512x64``
@@ -44,8 +44,8 @@ Units
      - ``HIDDEN_UNITS`` hidden units, four outputs, argmax, weight
        registers
    * - classifier
-     - ``classifier``
-     - tree and network side by side, final class
+     - ``classifier``, ``write_line``
+     - tree and network side by side, final class, write line
    * - morphology
      - ``morphology``, ``sram_256x32``
      - input queue, line and strip slots, erosion, dilation, two line
@@ -69,9 +69,37 @@ reset synchronizer are reached only through their wrappers.
 Pipeline
 --------
 
+The pixel port ends at the west edge. ``pix_ready`` is a flip-flop
+there, set one cycle ahead from the beat that is presented, as before:
+the ingress decides in the cycle before acceptance whether it can take
+the presented beat, and ``pix_ready`` carries that decision. Beside it,
+in ``beat_port``, a valid bit follows the presented beat in every cycle
+in which it is not accepted, a beat register takes bits 53:0 of the
+beat in the cycle in which it is first presented, and the decision
+flags (kept, discarded, strip start, write, read) are registered with
+``pix_ready``. Because a presented beat must hold while ``pix_ready`` is
+low, and ``pix_ready`` rises only from a decision on the presented
+beat, the beat register holds exactly the beat that is accepted in
+every accepting cycle. Every update at acceptance (line and strip
+state, ``s0``, the configuration bus, the read-ahead, the frame error
+counter) therefore takes the beat from the beat register and the
+acceptance from a copy of ``pix_ready``, both flip-flops at the west
+edge. The flip-flop on the pin then drives nothing else, and no path
+from a port reaches a register outside the west strip. Logic that
+acts on a waiting beat before its acceptance (refetch requests, the
+markers ahead of a strip start or a restarted line) also reads the beat
+register, one cycle after the beat is first presented. Acceptance,
+latency and throughput are unchanged.
+
+One more register sees ``pix_valid``: the root enable of the
+calibration branch, beside the clock entry at the west edge. A beat
+presented to an idle block can be accepted two edges later, and its
+read-ahead request is taken by the bank wrappers at that edge, so the
+branch must wake from the port itself. Taking the wake from the beat
+register instead would hold every such beat one cycle longer.
+
 Stages are counted in clock edges from the edge ``0`` at which a beat
-is accepted. Every stage register is named ``sN_...`` after its edge.
-The pipeline from the ingress to the classifier never stalls.
+is accepted. Every stage register is named ``sN_...`` after its edge. The pipeline from the ingress to the classifier never stalls.
 
 .. list-table::
    :header-rows: 1
@@ -79,6 +107,9 @@ The pipeline from the ingress to the classifier never stalls.
    * - edge
      - register
      - unit
+   * - -1
+     - beat register and decision flags, ``pix_ready`` high
+     - ingress, at the west edge
    * - 0
      - ``s0``: beat, column and flags
      - ingress
@@ -105,6 +136,13 @@ The pipeline from the ingress to the classifier never stalls.
 
 The class beat is transferred at edge 14 when ``cls_ready`` is high,
 which gives an unfiltered latency of 14 cycles against the limit of 16.
+The output registers ``cls_data``, ``cls_valid``, ``tile_data`` and
+``tile_valid`` drive the east pins directly. ``cls_ready`` reaches only
+the read pointers and fill state of the two queues in ``class_out`` and
+the gates of its output registers. ``tile_ready`` reaches the
+registers of ``tile_out`` and the read pointer, fill state and
+records-ahead counter of the record queue in the tile statistics. All
+of them lie in the east strip.
 
 Each stage carries a 17-bit sideband with the token beside its data:
 
@@ -167,13 +205,113 @@ cannot deadlock.
 Configuration bus
 ~~~~~~~~~~~~~~~~~
 
-The ingress applies a write one cycle after accepting it, with
-``cfg_we``, ``cfg_addr[15:0]`` and ``cfg_wdata[31:0]`` for one cycle.
-Every unit keeps its own registers and decodes its own addresses. For a
-read the ingress holds ``cfg_addr`` and pulses ``cfg_re``; every unit
-drives ``*_rdata[31:0]`` and ``*_rhit`` for that address from its
-registers, and the ingress captures their OR on the next edge. Units
-that hold strip settings copy them on ``strip_start``, a pulse from the
+Every unit keeps its own registers and decodes its own addresses. The
+ingress issues an accepted write in the following cycle, from edge 0 to
+edge 1, as ``cfg_we``, ``cfg_addr[15:0]`` and ``cfg_wdata[31:0]``, and
+every unit outside the classifier takes it from there at edge 1. A
+write to a classifier register (ND_TEST to OUTPUT_BIAS) is flagged with
+``cfg_line`` as well and enters the write line, ``write_line``, a delay
+line of its own beside the stage registers. The line moves the flag,
+the low byte of the address and the data one stage an edge, so a write
+token keeps the slot of its beat, two stages from the pixels on either
+side. No write waits for earlier pixels to leave the pipeline.
+
+A write lands at edge ``e`` when the register holds the new value from
+edge ``e`` on. Such a register takes the write from stage ``e - 1`` of
+the line, where the ``cfg_we`` cycle counts as stage 0. Let ``U`` be the
+edges, counted from a pixel's acceptance, at which stage registers load
+through logic that reads the register. Beats are accepted at least two
+edges apart, so a write that lands at ``e`` leaves the old value to
+every edge of the pixels ahead and the new value to every edge of the
+pixels behind exactly when ``max(U) - 2 <= e <= min(U) + 1``. Each
+register takes its write at the first edge that reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - read at edges ``U``
+     - lands at edge
+     - line stage
+   * - ND_TEST
+     - 4 (bands), 5 (threshold)
+     - 4
+     - 3
+   * - TREE_NODE 0 to 2
+     - 6
+     - 6
+     - 5
+   * - TREE_NODE 3 to 6
+     - 7
+     - 7
+     - 6
+   * - TREE_NODE 7 to 14
+     - 8
+     - 8
+     - 7
+   * - TREE_NODE 15 to 30
+     - 9
+     - 9
+     - 8
+   * - TREE_LEAF
+     - 10
+     - 10
+     - 9
+   * - HIDDEN_WEIGHT
+     - 6 (low half, row count), 7 (high half)
+     - 6
+     - 5
+   * - HIDDEN_BIAS
+     - 6
+     - 6
+     - 5
+   * - OUTPUT_WEIGHT, OUTPUT_WEIGHT_HIGH
+     - 9 (low slots, row counts), 10 (high slots)
+     - 9
+     - 8
+   * - OUTPUT_BIAS
+     - 9
+     - 9
+     - 8
+
+A tree level looks up both children of its node one edge before it
+compares them, which is why nodes 1 and 2 are read with node 0 at edge
+6 and the last level's nodes at edge 9. Simulation asserts the rule for
+every group: no pixel is in ``s3`` when an ND_TEST write lands, in
+``s5`` when a HIDDEN_WEIGHT write lands or in ``s8`` when an
+OUTPUT_WEIGHT write lands, and no pixel comes within one stage of a
+write token.
+
+The line ends at stage 9 and keeps only the data bits that a later
+stage reads: 32 up to stage 5, 24 from stage 6 to 8 at six hidden units
+(the output weights) and 3 at stage 9 (a leaf). It runs on
+``clk_core``, and each stage has its own gate that opens only for a
+token, so a write moves on while the classifier branch is stopped.
+
+The other registers are read when the ingress and the read-ahead decide
+on the next beat, at its edge -1, and at its acceptance, edge 0. A write
+that lands at edge 1 is therefore one edge late for the beat right
+behind it if the ingress or the read-ahead acts on it. CONTROL,
+WIN_START, WIN_WIDTH, COEF_COMMIT, COEF_READ_ADDR and BIST_CTRL keep
+the interlock that every write used to have: such a write is accepted
+only while the read-ahead is idle (``config_busy`` low), ``pix_ready``
+stays low for the next three cycles, and after that the read-ahead's
+busy state holds pixels until its refetch or read-back is done. The
+staging registers COEF_STAGE_LOW, COEF_STAGE_HIGH and COEF_RAW are read
+only by a later commit, and CLOUD_CLASSES and DROP_THRESHOLD only at a
+strip start, both at least two edges after the write lands, so these
+take two cycles like a classifier register. The error counters count a
+pixel's words at edge 1 and FRAME_ERRORS counts a discarded pixel at its
+acceptance, edge 0, so a CONTROL write that clears them at edge 1 falls
+after every earlier pixel and before every later one.
+
+For a read the ingress holds ``cfg_addr`` and pulses ``cfg_re`` from
+edge 0 to edge 1. Every unit drives ``*_rdata[31:0]`` and ``*_rhit`` for
+that address from its registers, and the ingress captures their OR at
+edge 1, which is the state after edge 0. A read is accepted only once
+the previous response has left and at least ten edges after the last
+write to a classifier register, when that write has landed. Units that
+hold strip settings copy them on ``strip_start``, a pulse from the
 ingress when a strip starts and everything behind it is idle.
 
 Memories
@@ -249,8 +387,9 @@ gates hang from it, beside the clock entry:
 
 The ingress, the configuration registers of every unit and the clock
 control stay on ``clk_core``. Every configuration register bank,
-every pipeline stage, every tile counter, every macro clock and the
-ingress capture register has its own gate below that. All gates are
+every pipeline stage, every stage of the write line, every tile
+counter, every macro clock, the ingress capture register and the beat
+register has its own gate below that. All gates are
 ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on the test
 enable.
 
@@ -353,6 +492,36 @@ build uses six. The largest units at six hidden units are:
 Flip-flops are 20% of the cells but 55% of the logic area, because the
 kit has only resettable flip-flops of 49 um2 (64 um2 as scan cells).
 
+The beat register and the write line came after the first synthesis.
+Synthesis of the current RTL at six hidden units gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flip-flops
+     - area without macros (um2)
+     - gated flip-flops
+   * - first synthesis
+     - 37,175
+     - 7,372
+     - 652,227
+     - 99.66%
+   * - with beat register and write line
+     - 39,564
+     - 7,749
+     - 685,153
+     - 99.64%
+
+Of the 377 new flip-flops, 316 are the write line (five stages of 41
+bits, three of 33 and one of 12) and 61 are in the ingress: the beat
+register and its valid bit, the copy of ``pix_ready``, the four-bit
+wait of reads behind classifier writes and ``cfg_line``. The line takes
+331 cells and 15,834 um2, and the ingress grows by 377 cells and
+5,605 um2. The other 1,681 cells and 11,487 um2 come from other units
+that synthesis sizes differently for the changed paths.
+
 Outline
 ~~~~~~~
 
@@ -365,6 +534,14 @@ rectangle of 1.5:1 that leaves exactly the free area is 2132.16 by
 1421.28 um (3.030 mm2). The bank rows are 1,569 um long, which leaves a
 west strip of 203 um and an east strip of 361 um, and the central band
 is 414 um high between the inner rows.
+
+The current netlist has 797,631 um2 of cells at scan size. The frozen
+outline of 2137.44 by 1425.06 um leaves 1,371,818 um2 of free area, so
+its starting utilization rises from 55.4% to 58.1%, over the 56% of the
+rule. The rule itself would now ask for a die of about 3,099,000 um2,
+more than the 3,046,000 um2 of the locked goal. The outline stays
+frozen until a placement of the current netlist shows whether 58.1%
+places and routes.
 
 Memory read timing
 ~~~~~~~~~~~~~~~~~~
@@ -382,13 +559,39 @@ acceptance, when pixel ``k+2`` can first arrive.
 Latency
 ~~~~~~~
 
-The pipeline table gives an unfiltered latency of 14 cycles against 16.
-A cleaned code follows the slot of pixel ``(r+3, c+3)`` by five edges
-through the morphology and the output register. That slot fires about
-twelve edges after its pixel is accepted, so the cleaned latency is
-three line periods plus 23 cycles against 64. The three end-of-line
-slots and the three zero lines of a strip run at one slot a cycle in
-the free cycles between pixels.
+The pipeline table gives an unfiltered latency of 14 cycles against
+16, which leaves two cycles of margin.
+
+A pixel's slot fires in the morphology twelve edges after the pixel is
+accepted, and the cleaned codes that the slot completes are transferred
+five edges later through the morphology and the output register. The
+code of pixel ``(r, c)`` is completed by the slot of ``(r+3, c+3)``, so
+in a strip of lines of ``W`` pixels it leaves 17 cycles after the
+acceptance of ``(r+3, c+3)``. For the last three columns the three
+end-of-line slots after the line's last pixel complete it, at one slot
+a cycle, so the code leaves ``c + 21 - W`` cycles (18 to 20) after the
+acceptance of ``(r+3, W-1)``. For the last three rows of a strip of
+``L`` lines the three zero lines after its last pixel complete it, and
+the code of ``(L-3+k, c)`` leaves ``24 + k (W+3) + c`` cycles after the
+acceptance of the strip's last pixel. The testbench runs measure
+exactly these figures. They hold for lines closed by eol, strips closed
+by eos and both ready inputs high.
+
+Pixels of one line are accepted two cycles apart, so with no other beat
+among them ``(r+3, c+3)`` is accepted 6 cycles after ``(r+3, c)``, and
+the code leaves 23 cycles after ``(r+3, c)``, which is three line
+periods plus 23 cycles from the acceptance of ``(r, c)``. A beat that
+the source places among the three pixels after ``(r+3, c)`` delays
+``(r+3, c+3)`` by its own cost, which the interface document lists
+under Latency and throughput: two cycles for a write that takes two
+cycles, more for a read or a write with an interlock. The cleaned
+latency stays within three line periods plus 64 cycles while those
+beats cost at most 41 cycles together, for example 20 writes to
+classifier registers. Beats between lines add nothing, because the
+codes of the row above that wait for a line start wait only for pixels
+of that line. A longer run of beats inside a line is bound by the
+input, not by the block: the code still leaves 17 cycles after the
+last pixel it depends on.
 
 Power grid
 ~~~~~~~~~~

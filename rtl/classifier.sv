@@ -13,13 +13,35 @@ module classifier #(
   output logic        s11_valid,
   output logic [16:0] s11_sb,
   output logic [1:0]  s11_class,
-  input  logic        cfg_we,
+  input  logic        cfg_line,
   input  logic        cfg_re,
   input  logic [15:0] cfg_addr,
   input  logic [31:0] cfg_wdata,
   output logic [31:0] cls_rdata,
   output logic        cls_rhit
 );
+
+  // Carry the writes beside the stages
+  // Stages without a tap only pass the token on.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:1]       line_we;
+  logic [9:1][7:0]  line_addr;
+  logic [9:1][31:0] line_wdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  write_line #(
+    .HIDDEN_UNITS (HIDDEN_UNITS)
+  ) u_line (
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .cfg_line   (cfg_line),
+    .cfg_addr   (cfg_addr[7:0]),
+    .cfg_wdata  (cfg_wdata),
+    .line_we    (line_we),
+    .line_addr  (line_addr),
+    .line_wdata (line_wdata)
+  );
 
   // Features
   logic         s5_valid;
@@ -41,9 +63,10 @@ module classifier #(
     .s5_sb        (s5_sb),
     .s5_tree_feat (s5_tree_feat),
     .s5_net_feat  (s5_net_feat),
-    .cfg_we       (cfg_we),
+    .line_we      (line_we[3]),
+    .line_addr    (line_addr[3]),
+    .line_wdata   (line_wdata[3]),
     .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
     .cfg_rdata    (features_rdata),
     .cfg_rhit     (features_rhit)
   );
@@ -104,9 +127,10 @@ module classifier #(
     .s5_tree_feat       (s5_tree_feat),
     .s10_leaf_class     (s10_leaf_class),
     .s10_leaf_ambiguous (s10_leaf_ambiguous),
-    .cfg_we             (cfg_we),
+    .line_we            (line_we[9:5]),
+    .line_addr          (line_addr[9:5]),
+    .line_wdata         (line_wdata[9:5]),
     .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
     .cfg_rdata          (tree_rdata),
     .cfg_rhit           (tree_rhit)
   );
@@ -126,9 +150,13 @@ module classifier #(
     .stage_pixel   (stage_pixel),
     .s5_net_feat   (s5_net_feat),
     .net_class     (net_class),
-    .cfg_we        (cfg_we),
+    .hidden_we     (line_we[5]),
+    .hidden_addr   (line_addr[5]),
+    .hidden_wdata  (line_wdata[5]),
+    .output_we     (line_we[8]),
+    .output_addr   (line_addr[8]),
+    .output_wdata  (line_wdata[8]),
     .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
     .cfg_rdata     (network_rdata),
     .cfg_rhit      (network_rhit)
   );
@@ -164,8 +192,33 @@ module classifier #(
   assign cls_rdata = features_rdata | tree_rdata | network_rdata;
   assign cls_rhit  = features_rhit | tree_rhit | network_rhit;
 
-  // Check that no pixel is between stages 5 and 9 during a write
-  assert property (@(posedge clk_core) !(cfg_we && stage_pixel != '0));
+  // Check that no pixel comes within one stage of a write token
+  // Beats are taken two edges apart and neither pipeline stalls, so every
+  // tap that lands a write at the first edge that reads its register
+  // leaves the pixels ahead with the old value and those behind with the
+  // new one.
+  logic s3_pixel;
+  logic s10_pixel;
+
+  assign s3_pixel  = s3_valid && !s3_sb[15];
+  assign s10_pixel = stage_valid[10] && !stage_sb[10][15];
+
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(line_we[4] && (s3_pixel || stage_pixel[5])))
+    else $error("classifier: pixel beside the write token in stage 4");
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(line_we[5] && (stage_pixel[5] || stage_pixel[6])))
+    else $error("classifier: pixel beside the write token in stage 5");
+  for (genvar stage = 6; stage <= 8; stage++) begin : g_spacing
+    assert property (@(posedge clk_core) disable iff (!rst_n)
+        !(line_we[stage] && (stage_pixel[stage-1] || stage_pixel[stage] || stage_pixel[stage+1])))
+      else $error("classifier: pixel beside the write token in stage %0d", stage);
+  end
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(line_we[9] && (stage_pixel[8] || stage_pixel[9] || s10_pixel)))
+    else $error("classifier: pixel beside the write token in stage 9");
+  /* verilator lint_on SYNCASYNCNET */
 
   // Leave cfg_re unread, reads need no strobe
   logic unused_re;

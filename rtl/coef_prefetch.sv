@@ -449,10 +449,16 @@ module coef_prefetch (
   end
 
   // Check the request arbitration
+  // A pixel taken in the cycle after an invalidation, or during a
+  // read-back, would use a word read before the write or disturb the
+  // read-back word.
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge gclk_cal) disable iff (!rst_n)
       $onehot0({pixel_accept, sequencer_request, commit || readback}))
     else $error("coef_prefetch: two bank requests in one cycle");
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(pixel_accept && ($past(invalidate) || readback_pending)))
+    else $error("coef_prefetch: pixel taken behind an invalidation or a read-back");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

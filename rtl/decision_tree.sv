@@ -9,15 +9,18 @@ module decision_tree (
   input  logic [207:0] s5_tree_feat,
   output logic [1:0]   s10_leaf_class,
   output logic         s10_leaf_ambiguous,
-  input  logic         cfg_we,
+  input  logic [9:5]       line_we,
+  input  logic [9:5][7:0]  line_addr,
+  input  logic [9:5][31:0] line_wdata,
   input  logic [15:0]  cfg_addr,
-  input  logic [31:0]  cfg_wdata,
   output logic [31:0]  cfg_rdata,
   output logic         cfg_rhit
 );
 
   localparam logic [15:0] NODE_BASE = 16'h0020;
   localparam logic [15:0] LEAF_BASE = 16'h0040;
+  localparam logic [7:0]  NODE_LINE = 8'h20;
+  localparam logic [7:0]  LEAF_LINE = 8'h40;
   localparam int          RIDING_WIDTH = 130;
 
   typedef logic [15:0][12:0] feature_vector_t;
@@ -56,16 +59,33 @@ module decision_tree (
     return value;
   endfunction
 
+  // Give the line stage that each node takes its write from
+  // A level looks up both children of its node one edge before it compares
+  // them, so nodes 0 to 2 are read at edge 6, 3 to 6 at 7, 7 to 14 at 8
+  // and 15 to 30 at 9. Each takes its write from the stage before that
+  // edge, and the leaves take theirs from stage 9 for edge 10.
+  function automatic int node_stage(input int node);
+    if (node < 3)
+      return 5;
+    if (node < 7)
+      return 6;
+    if (node < 15)
+      return 7;
+    return 8;
+  endfunction
+
   // Node registers
   logic [3:0]  node_select [31];
   logic [12:0] node_threshold [31];
 
   for (genvar n = 0; n < 31; n++) begin : g_node
+    localparam int STAGE = node_stage(n);
+
     logic        write;
     logic        gclk_node;
     logic [16:0] setting;
 
-    assign write = cfg_we && cfg_addr == NODE_BASE + 16'(n);
+    assign write = line_we[STAGE] && line_addr[STAGE] == NODE_LINE + 8'(n);
 
     clock_gate u_gate_node (
       .clk     (clk_core),
@@ -78,7 +98,7 @@ module decision_tree (
       if (!rst_n)
         setting <= '0;
       else
-        setting <= cfg_wdata[16:0];
+        setting <= line_wdata[STAGE][16:0];
     end
 
     assign node_select[n]    = setting[3:0];
@@ -93,7 +113,7 @@ module decision_tree (
     logic       gclk_leaf;
     logic [2:0] setting;
 
-    assign write = cfg_we && cfg_addr == LEAF_BASE + 16'(m);
+    assign write = line_we[9] && line_addr[9] == LEAF_LINE + 8'(m);
 
     clock_gate u_gate_leaf (
       .clk     (clk_core),
@@ -106,7 +126,7 @@ module decision_tree (
       if (!rst_n)
         setting <= '0;
       else
-        setting <= cfg_wdata[2:0];
+        setting <= line_wdata[9][2:0];
     end
 
     assign leaf[m] = setting;
@@ -115,7 +135,8 @@ module decision_tree (
   // Leave the write bits without a register unread
   logic unused_wdata;
 
-  assign unused_wdata = ^cfg_wdata[31:17];
+  assign unused_wdata = ^{line_wdata[8][31:17], line_wdata[7][31:17], line_wdata[6][31:17],
+                          line_wdata[5][31:17], line_wdata[9][31:3]};
 
   // Read back
   always_comb begin
@@ -206,6 +227,9 @@ module decision_tree (
   // are taken only at edges 6 and 8.
 
   // Check the pixel spacing that the lookups rely on
+  // Every tree register is read at one edge only, so a write that lands at
+  // that edge is in order for every pixel that keeps two edges from its
+  // token, which the classifier checks.
   assert property (@(posedge gclk_cls) !(stage_pixel[5] && stage_pixel[6]));
 
   // Level 1 at the root

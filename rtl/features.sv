@@ -12,14 +12,16 @@ module features (
   output logic [16:0]  s5_sb,
   output logic [207:0] s5_tree_feat,
   output logic [63:0]  s5_net_feat,
-  input  logic         cfg_we,
+  input  logic         line_we,
+  input  logic [7:0]   line_addr,
+  input  logic [31:0]  line_wdata,
   input  logic [15:0]  cfg_addr,
-  input  logic [31:0]  cfg_wdata,
   output logic [31:0]  cfg_rdata,
   output logic         cfg_rhit
 );
 
   localparam logic [15:0] TEST_BASE = 16'h0010;
+  localparam logic [7:0]  TEST_LINE = 8'h10;
   localparam int          TEST_WIDTH = 23;
 
   // Band pairs of d01, d02, d03, d12, d13 and d23
@@ -52,14 +54,18 @@ module features (
   endfunction
 
   // Test registers
+  // A write lands at edge 4 from stage 3 of the line, after both reads of
+  // the pixel ahead and before both reads of the pixel behind.
   logic [12:0] test_setting [4];
+  logic [3:0]  test_write;
 
   for (genvar k = 0; k < 4; k++) begin : g_test
     logic        write;
     logic        gclk_test;
     logic [12:0] setting;
 
-    assign write = cfg_we && cfg_addr == TEST_BASE + 16'(k);
+    assign write         = line_we && line_addr == TEST_LINE + 8'(k);
+    assign test_write[k] = write;
 
     clock_gate u_gate_test (
       .clk     (clk_core),
@@ -73,7 +79,7 @@ module features (
       if (!rst_n)
         setting <= '0;
       else
-        setting <= {cfg_wdata[24:16], cfg_wdata[3:0]};
+        setting <= {line_wdata[24:16], line_wdata[3:0]};
     end
 
     assign test_setting[k] = setting;
@@ -82,7 +88,7 @@ module features (
   // Leave the write bits without a register unread
   logic unused_wdata;
 
-  assign unused_wdata = ^{cfg_wdata[31:25], cfg_wdata[15:4]};
+  assign unused_wdata = ^{line_wdata[31:25], line_wdata[15:4]};
 
   // Read back
   always_comb begin
@@ -242,8 +248,15 @@ module features (
                           offset_feature(difference[3][12:4]), offset_feature(difference[0][12:4])};
   end
 
-  // Check that no pixel is in stage 3 or 4 during a write
-  assert property (@(posedge clk_core) !(cfg_we && (s3_pixel || s4_pixel)));
+  // Check that no pixel sees half of a test write
+  // A pixel in s3 would read the old band select at edge 4 and the new
+  // threshold at edge 5, and a pixel in s4 is closer than two edges.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(|test_write && s3_pixel))
+    else $error("features: pixel in s3 at an ND_TEST write");
+  assert property (@(posedge clk_core) disable iff (!rst_n) !(line_we && s4_pixel))
+    else $error("features: pixel in s4 beside a write token");
+  /* verilator lint_on SYNCASYNCNET */
 
   // Assemble the tree features
   always_comb begin

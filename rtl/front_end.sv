@@ -9,12 +9,13 @@ module front_end #(
   input  logic        rst_early_n,
   input  logic        scan_en,
   input  logic        pix_valid,
-  input  logic [63:0] pix_data,
+  input  logic [53:0] pix_data,
   output logic        pix_ready,
   output logic        s3_valid,
   output logic [16:0] s3_sb,
   output logic [47:0] s3_cal,
   output logic        cfg_we,
+  output logic        cfg_line,
   output logic        cfg_re,
   output logic [15:0] cfg_addr,
   output logic [31:0] cfg_wdata,
@@ -52,6 +53,7 @@ module front_end #(
   logic        s2_valid;
 
   // Prefetch handshake
+  logic        beat_ready;
   logic        pixel_accept;
   logic        head_valid;
   logic        head_ready;
@@ -104,6 +106,7 @@ module front_end #(
     .pix_valid         (pix_valid),
     .pix_data          (pix_data),
     .pix_ready         (pix_ready),
+    .beat_ready        (beat_ready),
     .s0_valid          (s0_valid),
     .s0_pixel          (s0_pixel),
     .s0_sb             (s0_sb),
@@ -124,6 +127,7 @@ module front_end #(
     .line_start        (line_start),
     .line_end          (line_end),
     .cfg_we            (cfg_we),
+    .cfg_line          (cfg_line),
     .cfg_re            (cfg_re),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
@@ -153,7 +157,7 @@ module front_end #(
     .scan_en           (scan_en),
     .pixel_accept      (pixel_accept),
     .s0_pixel          (s0_pixel),
-    .beat_ready        (pix_ready),
+    .beat_ready        (beat_ready),
     .refetch           (refetch),
     .refetch_column    (refetch_column),
     .refetch_next      (refetch_next),
@@ -258,7 +262,9 @@ module front_end #(
 
   // Wake the calibration branch two edges ahead
   // A presented beat can be accepted two edges later, and its read-ahead
-  // request is registered by the bank wrappers at that edge.
+  // request is registered by the bank wrappers at that edge. This is the one
+  // path from pix_valid beyond the port registers, and it ends in the root
+  // enable beside the clock entry at the west edge.
   assign wake_cal = pix_valid || ingress_busy || s1_valid || s2_valid || config_busy || bist_busy;
 
 endmodule

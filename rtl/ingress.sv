@@ -8,8 +8,9 @@ module ingress #(
   input  logic        rst_early_n,
   input  logic        scan_en,
   input  logic        pix_valid,
-  input  logic [63:0] pix_data,
+  input  logic [53:0] pix_data,
   output logic        pix_ready,
+  output logic        beat_ready,
   output logic        s0_valid,
   output logic        s0_pixel,
   output logic [16:0] s0_sb,
@@ -30,6 +31,7 @@ module ingress #(
   output logic [10:0] line_start,
   output logic [11:0] line_end,
   output logic        cfg_we,
+  output logic        cfg_line,
   output logic        cfg_re,
   output logic [15:0] cfg_addr,
   output logic [31:0] cfg_wdata,
@@ -57,18 +59,46 @@ module ingress #(
   localparam logic [15:0] ADDR_WIN_START = 16'h0004;
   localparam logic [15:0] ADDR_WIN_WIDTH = 16'h0005;
   localparam logic [15:0] ADDR_FRAME_ERRORS = 16'h000A;
+  localparam logic [15:0] ADDR_COMMIT = 16'h0103;
+  localparam logic [15:0] ADDR_READ_ADDR = 16'h0104;
   localparam logic [15:0] ADDR_BIST_CTRL = 16'h0110;
   localparam logic [31:0] ID_VALUE = 32'h5C5C0000 + 32'(HIDDEN_UNITS);
 
-  // Beat fields
-  logic [1:0]  kind;
+  // Hold reads for eight edges after a classifier write
+  // A leaf write lands ten edges after its acceptance. A read decided
+  // after the count has run out is accepted at edge 10 or later and
+  // captures the registers after that edge.
+  localparam logic [3:0] LINE_WAIT = 4'd8;
+
+  // Name the writes that the ingress and the read-ahead act on
+  // The next beat waits for their effect, as it did for every write.
+  function automatic logic locked_address(input logic [15:0] address);
+    return address == ADDR_CONTROL || address == ADDR_WIN_START || address == ADDR_WIN_WIDTH
+        || address == ADDR_COMMIT || address == ADDR_READ_ADDR || address == ADDR_BIST_CTRL;
+  endfunction
+
+  // Name the classifier registers, which take their writes from the line
+  function automatic logic line_address(input logic [15:4] address);
+    return address[15:8] == 8'd0 && address[7:4] != 4'd0 && (!address[7] || address[6:4] == 3'd0);
+  endfunction
+
+  // Presented beat
+  logic        port_pixel;
+  logic        port_write;
+  logic        port_read;
+  logic        port_sol;
+  logic        port_sos;
+  logic [15:0] port_address;
+  logic        port_bit0;
+
+  // Beat register
+  logic        beat_valid;
+  logic [53:0] beat_data;
+  logic        beat_pixel;
   logic        tag_sol;
   logic        tag_eol;
   logic        tag_sos;
   logic        tag_eos;
-  logic        beat_pixel;
-  logic        beat_write;
-  logic        beat_read;
   logic [15:0] beat_address;
   logic [31:0] beat_wdata;
 
@@ -84,6 +114,7 @@ module ingress #(
   logic [11:0] window_width;
   logic [11:0] window_end;
   logic [15:0] frame_errors;
+  logic [3:0]  write_wait;
   logic [14:1] flight_valid;
   logic [14:1] flight_pixel;
   logic [1:0]  hold;
@@ -93,14 +124,8 @@ module ingress #(
   logic        ends_short;
   logic        short_wait;
   logic        gclk_short;
+  logic        gclk_write_wait;
   logic        resp_valid_late;
-
-  // Decision registered with pix_ready
-  logic        ready_kept;
-  logic        ready_discard;
-  logic        ready_starts_strip;
-  logic        ready_write;
-  logic        ready_read;
 
   // Window held in the registers
   logic [10:0] window_start;
@@ -116,14 +141,18 @@ module ingress #(
   // Beat classification
   logic [11:0] next_column;
   logic        line_full;
+  logic        port_starts_strip;
+  logic        port_kept;
+  logic        port_column_match;
+  logic        port_marker_due;
   logic        starts_strip;
   logic        kept;
+  logic        column_match;
   logic [10:0] beat_start;
   logic [10:0] beat_column;
   logic        head_at_window_start;
   logic        head_at_active_start;
   logic        head_at_next;
-  logic        column_match;
   logic [11:0] follow_column;
   logic [10:0] follow_line;
   logic        line_continues;
@@ -135,13 +164,13 @@ module ingress #(
   logic        pixel_room;
   logic        token_room;
   logic        tokens_clear;
-  logic        stages_clear;
   logic        response_pending;
   logic        quiet;
   logic        strip_ready;
   logic        pixel_ok;
+  logic        port_end_strip;
+  logic        port_bist_start;
   logic        end_strip_write;
-  logic        bist_start_write;
   logic        write_ok;
   logic        read_ok;
   logic        beat_ok;
@@ -150,11 +179,17 @@ module ingress #(
   logic        line_marker_due;
   logic        clear_counters;
 
+  // Decision registered with pix_ready
+  logic        ready_kept;
+  logic        ready_discard;
+  logic        ready_starts_strip;
+  logic        ready_write;
+  logic        ready_read;
+
   // Register reads
   logic [31:0] own_rdata;
   logic        own_rhit;
 
-  logic        gclk_decision;
   logic        gclk_state;
   logic        gclk_window;
   logic        gclk_window_regs;
@@ -165,34 +200,53 @@ module ingress #(
   logic        gclk_refetch;
   logic        gclk_response;
 
-  logic        unused_tag;
-
   // Decode the presented beat
-  assign kind = pix_data[49:48];
-  assign tag_sol = pix_data[50];
-  assign tag_eol = pix_data[51];
-  assign tag_sos = pix_data[52];
-  assign tag_eos = pix_data[53];
-  assign beat_pixel = kind == 2'd0;
-  assign beat_write = kind == 2'd1;
-  assign beat_read = kind == 2'd2;
-  assign beat_address = pix_data[15:0];
-  assign beat_wdata = pix_data[47:16];
-  assign unused_tag = ^pix_data[63:54];
+  assign port_pixel = pix_data[49:48] == 2'd0;
+  assign port_write = pix_data[49:48] == 2'd1;
+  assign port_read = pix_data[49:48] == 2'd2;
+  assign port_sol = pix_data[50];
+  assign port_sos = pix_data[52];
+  assign port_address = pix_data[15:0];
+  assign port_bit0 = pix_data[16];
 
-  // Classify a pixel beat
-  assign next_column = {1'b0, last_column} + 12'd1;
-  assign line_full = next_column == active_end;
-  assign starts_strip = beat_pixel && (tag_sos || (tag_sol && !strip_open));
-  assign kept = beat_pixel && (tag_sol || (line_open && !starts_strip && !line_full));
-  assign beat_start = starts_strip ? window_start : active_start;
-  assign beat_column = tag_sol ? beat_start : next_column[10:0];
+  // Decode the beat register
+  assign beat_pixel = beat_data[49:48] == 2'd0;
+  assign tag_sol = beat_data[50];
+  assign tag_eol = beat_data[51];
+  assign tag_sos = beat_data[52];
+  assign tag_eos = beat_data[53];
+  assign beat_address = beat_data[15:0];
+  assign beat_wdata = beat_data[47:16];
 
   // Compare the queue head with each possible column
   // The compares use flops alone, and the beat's flags only pick one.
+  assign next_column = {1'b0, last_column} + 12'd1;
+  assign line_full = next_column == active_end;
   assign head_at_window_start = head_column == window_start;
   assign head_at_active_start = head_column == active_start;
   assign head_at_next = {1'b0, head_column} == next_column;
+
+  // Classify the presented pixel
+  assign port_starts_strip = port_pixel && (port_sos || (port_sol && !strip_open));
+  assign port_kept = port_pixel && (port_sol || (line_open && !port_starts_strip && !line_full));
+  assign port_marker_due = port_pixel && port_sol && !port_starts_strip && line_open && !line_full;
+
+  always_comb begin
+    if (!port_sol) begin
+      port_column_match = head_valid && head_at_next;
+    end else if (port_starts_strip) begin
+      port_column_match = head_valid && head_at_window_start;
+    end else begin
+      port_column_match = head_valid && head_at_active_start;
+    end
+  end
+
+  // Classify the pixel in the beat register
+  assign starts_strip = beat_pixel && (tag_sos || (tag_sol && !strip_open));
+  assign kept = beat_pixel && (tag_sol || (line_open && !starts_strip && !line_full));
+  assign line_marker_due = beat_pixel && tag_sol && !starts_strip && line_open && !line_full;
+  assign beat_start = starts_strip ? window_start : active_start;
+  assign beat_column = tag_sol ? beat_start : next_column[10:0];
 
   always_comb begin
     if (!tag_sol) begin
@@ -225,27 +279,30 @@ module ingress #(
   assign pixel_room = {1'b0, pixel_count} < unf_space;
   assign token_room = {1'b0, token_count} < morph_space;
   assign tokens_clear = !s0_valid && !(|flight_valid);
-  assign stages_clear = !s0_valid && !(|flight_valid[11:1]);
   assign response_pending = resp_busy || cfg_re || resp_valid || resp_valid_late;
 
-  // Decide whether the beat can be taken two edges from now
-  assign accept = pix_valid && pix_ready;
+  // Decide whether the presented beat can be taken at the next edge
+  assign accept = beat_valid && beat_ready;
   assign quiet = !bist_busy && !beat_hold && hold == 2'd0 && !marker_pending && !sequencer_request;
   assign strip_ready = !strip_open && back_idle && tokens_clear;
-  assign pixel_ok = !short_wait && !line_marker_due && (!starts_strip || strip_ready) && (!kept || (column_match && head_ready && pixel_room && token_room));
+  assign pixel_ok = !short_wait && !port_marker_due && (!port_starts_strip || strip_ready)
+                 && (!port_kept || (port_column_match && head_ready && pixel_room && token_room));
 
-  assign end_strip_write = beat_address == ADDR_CONTROL && beat_wdata[0] && strip_open;
-  assign bist_start_write = beat_address == ADDR_BIST_CTRL && beat_wdata[0];
-  assign write_ok = stages_clear && !config_busy && (!end_strip_write || token_room)
-                 && (!bist_start_write || strip_open || (back_idle && tokens_clear && !response_pending));
-  assign read_ok = !response_pending && !config_busy;
+  // Take other writes without waiting for earlier pixels
+  // A classifier register takes its write from the line as the token
+  // passes, and the other registers are read only by later beats.
+  assign port_end_strip = port_address == ADDR_CONTROL && port_bit0 && strip_open;
+  assign port_bist_start = port_address == ADDR_BIST_CTRL && port_bit0;
+  assign write_ok = (!locked_address(port_address) || !config_busy) && (!port_end_strip || token_room)
+                 && (!port_bist_start || strip_open || (back_idle && tokens_clear && !response_pending));
+  assign read_ok = !response_pending && write_wait == 4'd0;
 
   always_comb begin
-    if (beat_pixel) begin
+    if (port_pixel) begin
       beat_ok = pixel_ok;
-    end else if (beat_write) begin
+    end else if (port_write) begin
       beat_ok = write_ok;
-    end else if (beat_read) begin
+    end else if (port_read) begin
       beat_ok = read_ok;
     end else begin
       beat_ok = 1'b1;
@@ -254,51 +311,43 @@ module ingress #(
 
   assign ready_next = pix_valid && !accept && quiet && beat_ok;
 
+  // Register the decision beside the pins
+  beat_port u_port (
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .rst_early_n        (rst_early_n),
+    .scan_en            (scan_en),
+    .pix_valid          (pix_valid),
+    .pix_data           (pix_data),
+    .pix_ready          (pix_ready),
+    .ready_next         (ready_next),
+    .next_kept          (port_kept),
+    .next_discard       (port_pixel && !port_kept),
+    .next_starts_strip  (port_starts_strip),
+    .next_write         (port_write),
+    .next_read          (port_read),
+    .beat_ready         (beat_ready),
+    .beat_valid         (beat_valid),
+    .beat_data          (beat_data),
+    .ready_kept         (ready_kept),
+    .ready_discard      (ready_discard),
+    .ready_starts_strip (ready_starts_strip),
+    .ready_write        (ready_write),
+    .ready_read         (ready_read)
+  );
+
   // Close an open strip ahead of a strip start
-  assign strip_marker = pix_valid && starts_strip && strip_open && !pix_ready && quiet && token_room;
+  assign strip_marker = beat_valid && starts_strip && strip_open && !beat_ready && quiet && token_room;
 
   // Close a short line ahead of a sol in its middle
   // The padding of the short line must run before the new line is taken,
   // or it would sit in front of the new line's pixels in the morphology.
-  assign line_marker_due = beat_pixel && tag_sol && !starts_strip && line_open && !line_full;
-  assign line_marker = pix_valid && line_marker_due && !pix_ready && quiet && token_room;
-
-  // Register the ready decision
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      pix_ready <= 1'b0;
-    end else begin
-      pix_ready <= ready_next && rst_early_n;
-    end
-  end
-
-  clock_gate u_gate_decision (
-    .clk     (clk_core),
-    .en      (pix_valid),
-    .test_en (scan_en),
-    .gclk    (gclk_decision)
-  );
-
-  always_ff @(posedge gclk_decision or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_kept         <= 1'b0;
-      ready_discard      <= 1'b0;
-      ready_starts_strip <= 1'b0;
-      ready_write        <= 1'b0;
-      ready_read         <= 1'b0;
-    end else begin
-      ready_kept         <= kept;
-      ready_discard      <= beat_pixel && !kept;
-      ready_starts_strip <= starts_strip;
-      ready_write        <= beat_write;
-      ready_read         <= beat_read;
-    end
-  end
+  assign line_marker = beat_valid && line_marker_due && !beat_ready && quiet && token_room;
 
   // Track the line and strip state
   clock_gate u_gate_state (
     .clk     (clk_core),
-    .en      (pix_ready || marker_pending),
+    .en      (beat_ready || marker_pending),
     .test_en (scan_en),
     .gclk    (gclk_state)
   );
@@ -350,7 +399,7 @@ module ingress #(
   // Latch the window at a strip start
   clock_gate u_gate_window (
     .clk     (clk_core),
-    .en      (pix_ready && ready_starts_strip),
+    .en      (beat_ready && ready_starts_strip),
     .test_en (scan_en),
     .gclk    (gclk_window)
   );
@@ -419,7 +468,7 @@ module ingress #(
 
   clock_gate u_gate_frame_errors (
     .clk     (clk_core),
-    .en      ((pix_ready && ready_discard) || clear_counters),
+    .en      ((beat_ready && ready_discard) || clear_counters),
     .test_en (scan_en),
     .gclk    (gclk_frame_errors)
   );
@@ -450,7 +499,7 @@ module ingress #(
 
   clock_gate u_gate_s0 (
     .clk     (clk_core),
-    .en      ((pix_ready && ready_kept) || marker_pending),
+    .en      ((beat_ready && ready_kept) || marker_pending),
     .test_en (scan_en),
     .gclk    (gclk_s0)
   );
@@ -461,7 +510,7 @@ module ingress #(
     end else begin
       s0_sb <= {1'b0, 1'b0, tag_eos, starts_strip, tag_eol, tag_sol, beat_column};
     end
-    s0_bands <= pix_data[47:0];
+    s0_bands <= beat_data[47:0];
   end
 
   // Follow tokens through s1 to s14
@@ -483,21 +532,26 @@ module ingress #(
   end
 
   // Issue configuration operations
-  // pix_ready stays low for three cycles after a write so that the units
-  // can react to it (memory test start, commit, window change).
+  // pix_ready stays low for three cycles after a write that the ingress or
+  // the read-ahead acts on (memory test start, commit, read-back, window
+  // change, CONTROL), so that the next decision sees its effect.
+  assign end_strip_write = beat_address == ADDR_CONTROL && beat_wdata[0] && strip_open;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       cfg_we         <= 1'b0;
+      cfg_line       <= 1'b0;
       cfg_re         <= 1'b0;
       hold           <= '0;
       marker_pending <= 1'b0;
       marker_eos     <= 1'b0;
     end else begin
       cfg_we         <= accept && ready_write;
+      cfg_line       <= accept && ready_write && line_address(beat_address[15:4]);
       cfg_re         <= accept && ready_read;
       marker_pending <= strip_marker || line_marker || (accept && ready_write && end_strip_write);
       marker_eos     <= !line_marker;
-      if (accept && ready_write) begin
+      if (accept && ready_write && locked_address(beat_address)) begin
         hold <= 2'd2;
       end else if (hold != 2'd0) begin
         hold <= hold - 2'd1;
@@ -507,7 +561,7 @@ module ingress #(
 
   clock_gate u_gate_cfg (
     .clk     (clk_core),
-    .en      (pix_ready && (ready_write || ready_read)),
+    .en      (beat_ready && (ready_write || ready_read)),
     .test_en (scan_en),
     .gclk    (gclk_cfg)
   );
@@ -522,18 +576,37 @@ module ingress #(
     end
   end
 
+  // Hold reads behind writes still in the line
+  clock_gate u_gate_write_wait (
+    .clk     (clk_core),
+    .en      ((accept && ready_write && line_address(beat_address[15:4])) || write_wait != 4'd0),
+    .test_en (scan_en),
+    .gclk    (gclk_write_wait)
+  );
+
+  always_ff @(posedge gclk_write_wait or negedge rst_n) begin
+    if (!rst_n) begin
+      write_wait <= '0;
+    end else if (accept && ready_write && line_address(beat_address[15:4])) begin
+      write_wait <= LINE_WAIT;
+    end else if (write_wait != 4'd0) begin
+      write_wait <= write_wait - 4'd1;
+    end
+  end
+
   // Request a refetch for a beat whose column is not at the head
+  // The beat register sees a beat one cycle after it is first presented.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       refetch <= 1'b0;
     end else begin
-      refetch <= pix_valid && kept && !column_match && !pix_ready && !refetch && !beat_hold && !bist_busy;
+      refetch <= beat_valid && kept && !column_match && !beat_ready && !refetch && !beat_hold && !bist_busy;
     end
   end
 
   clock_gate u_gate_refetch (
     .clk     (clk_core),
-    .en      (pix_valid),
+    .en      (beat_valid),
     .test_en (scan_en),
     .gclk    (gclk_refetch)
   );
@@ -604,8 +677,8 @@ module ingress #(
 
   // Report idle and wake requests
   assign front_idle = tokens_clear && !strip_open && !response_pending && !marker_pending && !memory_busy;
-  assign busy = s0_valid || pix_ready || hold != 2'd0 || cfg_we || marker_pending || refetch;
+  assign busy = s0_valid || beat_ready || hold != 2'd0 || cfg_we || marker_pending || refetch;
   assign wake_cls = |flight_valid[10:1];
-  assign wake_back = |flight_valid[12:8] || cfg_re || resp_valid || (pix_ready && ready_starts_strip) || strip_start;
+  assign wake_back = |flight_valid[12:8] || cfg_re || resp_valid || (beat_ready && ready_starts_strip) || strip_start;
 
 endmodule

@@ -10,9 +10,13 @@ module network #(
   input  logic [9:5]  stage_pixel,
   input  logic [63:0] s5_net_feat,
   output logic [1:0]  net_class,
-  input  logic        cfg_we,
+  input  logic        hidden_we,
+  input  logic [7:0]  hidden_addr,
+  input  logic [31:0] hidden_wdata,
+  input  logic        output_we,
+  input  logic [7:0]  output_addr,
+  input  logic [31:0] output_wdata,
   input  logic [15:0] cfg_addr,
-  input  logic [31:0] cfg_wdata,
   output logic [31:0] cfg_rdata,
   output logic        cfg_rhit
 );
@@ -22,6 +26,11 @@ module network #(
   localparam logic [15:0] OUTPUT_WEIGHT_BASE      = 16'h0080;
   localparam logic [15:0] OUTPUT_WEIGHT_HIGH_BASE = 16'h0084;
   localparam logic [15:0] OUTPUT_BIAS_BASE        = 16'h0088;
+  localparam logic [7:0]  HIDDEN_WEIGHT_LINE      = 8'h60;
+  localparam logic [7:0]  HIDDEN_BIAS_LINE        = 8'h70;
+  localparam logic [7:0]  OUTPUT_WEIGHT_LINE      = 8'h80;
+  localparam logic [7:0]  OUTPUT_WEIGHT_HIGH_LINE = 8'h84;
+  localparam logic [7:0]  OUTPUT_BIAS_LINE        = 8'h88;
 
   localparam int LOW_UNITS    = HIDDEN_UNITS < 8 ? HIDDEN_UNITS : 8;
   localparam int HIGH_UNITS   = HIDDEN_UNITS > 8 ? HIDDEN_UNITS - 8 : 0;
@@ -71,11 +80,14 @@ module network #(
   endfunction
 
   // Negative row counts of the written word
+  // The hidden layer takes its writes from stage 5 of the line, for edge 6,
+  // and the output layer from stage 8, for edge 9: the first edges that
+  // read them. The second halves of the weights are read one edge later.
   logic [5:0] hidden_count_in;
   logic [5:0] low_count_in;
 
-  assign hidden_count_in = negative_rows(cfg_wdata, 8);
-  assign low_count_in    = negative_rows(cfg_wdata, LOW_UNITS);
+  assign hidden_count_in = negative_rows(hidden_wdata, 8);
+  assign low_count_in    = negative_rows(output_wdata, LOW_UNITS);
 
   // Each hidden unit has four multiplier slots. They take features 0 to 3
   // while the pixel is in s5 and features 4 to 7 one cycle later. The s5
@@ -98,6 +110,19 @@ module network #(
   assert property (@(posedge gclk_cls) !(stage_pixel[5] && stage_pixel[6]));
   assert property (@(posedge gclk_cls) !(stage_pixel[8] && stage_pixel[9]));
 
+  // Check that no pixel sees half of a weight write
+  // A pixel in s5 reads the low halves of the hidden weights at edge 6 and
+  // the high halves at edge 7, and a pixel in s8 reads the output weights
+  // the same way at edges 9 and 10.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(hidden_we && hidden_addr[7:4] == 4'h6 && stage_pixel[5]))
+    else $error("network: pixel in s5 at a HIDDEN_WEIGHT write");
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+      !(output_we && output_addr[7:3] == 5'h10 && stage_pixel[8]))
+    else $error("network: pixel in s8 at an OUTPUT_WEIGHT write");
+  /* verilator lint_on SYNCASYNCNET */
+
   // Hidden layer
   logic [31:0] hidden_weight_readback [HIDDEN_UNITS];
   logic [15:0] hidden_bias_readback [HIDDEN_UNITS];
@@ -119,8 +144,8 @@ module network #(
     logic [WIDTH-1:1]                  partial_carry;
 
     // Weight and bias registers
-    assign weight_write = cfg_we && cfg_addr == HIDDEN_WEIGHT_BASE + 16'(j);
-    assign bias_write   = cfg_we && cfg_addr == HIDDEN_BIAS_BASE + 16'(j);
+    assign weight_write = hidden_we && hidden_addr == HIDDEN_WEIGHT_LINE + 8'(j);
+    assign bias_write   = hidden_we && hidden_addr == HIDDEN_BIAS_LINE + 8'(j);
 
     clock_gate u_gate_weight (
       .clk     (clk_core),
@@ -141,7 +166,7 @@ module network #(
         weight <= '0;
         count  <= '0;
       end else begin
-        weight <= cfg_wdata;
+        weight <= hidden_wdata;
         count  <= hidden_count_in;
       end
     end
@@ -150,7 +175,7 @@ module network #(
       if (!rst_n)
         bias <= '0;
       else
-        bias <= cfg_wdata[15:0];
+        bias <= hidden_wdata[15:0];
     end
 
     assign hidden_weight_readback[j] = weight;
@@ -253,8 +278,8 @@ module network #(
     logic [WIDTH-1:1]                  partial_carry;
 
     // Weight and bias registers
-    assign low_write  = cfg_we && cfg_addr == OUTPUT_WEIGHT_BASE + 16'(k);
-    assign bias_write = cfg_we && cfg_addr == OUTPUT_BIAS_BASE + 16'(k);
+    assign low_write  = output_we && output_addr == OUTPUT_WEIGHT_LINE + 8'(k);
+    assign bias_write = output_we && output_addr == OUTPUT_BIAS_LINE + 8'(k);
 
     clock_gate u_gate_low (
       .clk     (clk_core),
@@ -275,7 +300,7 @@ module network #(
         low   <= '0;
         count <= '0;
       end else begin
-        low   <= cfg_wdata[4*LOW_UNITS-1:0];
+        low   <= output_wdata[4*LOW_UNITS-1:0];
         count <= low_count_in;
       end
     end
@@ -284,7 +309,7 @@ module network #(
       if (!rst_n)
         bias <= '0;
       else
-        bias <= cfg_wdata[15:0];
+        bias <= output_wdata[15:0];
     end
 
     assign weight[4*LOW_UNITS-1:0]   = low;
@@ -298,7 +323,7 @@ module network #(
       logic [4*HIGH_UNITS-1:0] high;
       logic [5:0]              high_count;
 
-      assign high_write = cfg_we && cfg_addr == OUTPUT_WEIGHT_HIGH_BASE + 16'(k);
+      assign high_write = output_we && output_addr == OUTPUT_WEIGHT_HIGH_LINE + 8'(k);
 
       clock_gate u_gate_high (
         .clk     (clk_core),
@@ -312,8 +337,8 @@ module network #(
           high       <= '0;
           high_count <= '0;
         end else begin
-          high       <= cfg_wdata[4*HIGH_UNITS-1:0];
-          high_count <= negative_rows(cfg_wdata, HIGH_UNITS);
+          high       <= output_wdata[4*HIGH_UNITS-1:0];
+          high_count <= negative_rows(output_wdata, HIGH_UNITS);
         end
       end
 

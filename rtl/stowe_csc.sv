@@ -7,7 +7,10 @@ module stowe_csc #(
   input  logic        rst_n,
   input  logic        pix_valid,
   output logic        pix_ready,
+  // Bits 63:54 of the tag are reserved and never read
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] pix_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        cls_valid,
   input  logic        cls_ready,
   output logic [31:0] cls_data,
@@ -56,6 +59,7 @@ module stowe_csc #(
 
   // Configuration bus
   logic        cfg_we;
+  logic        cfg_line;
   logic        cfg_re;
   logic [15:0] cfg_addr;
   logic [31:0] cfg_wdata;
@@ -146,12 +150,13 @@ module stowe_csc #(
     .rst_early_n  (rst_early_n),
     .scan_en      (gate_test_en),
     .pix_valid    (pix_valid),
-    .pix_data     (pix_data),
+    .pix_data     (pix_data[53:0]),
     .pix_ready    (pix_ready),
     .s3_valid     (s3_valid),
     .s3_sb        (s3_sb),
     .s3_cal       (s3_cal),
     .cfg_we       (cfg_we),
+    .cfg_line     (cfg_line),
     .cfg_re       (cfg_re),
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),
@@ -194,7 +199,7 @@ module stowe_csc #(
     .s11_valid (s11_valid),
     .s11_sb    (s11_sb),
     .s11_class (s11_class),
-    .cfg_we    (cfg_we),
+    .cfg_line  (cfg_line),
     .cfg_re    (cfg_re),
     .cfg_addr  (cfg_addr),
     .cfg_wdata (cfg_wdata),
