@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tb/sim.mk
 include scripts/checks.mk
+include scripts/activity.mk
 
 # Content stamps: a stage reruns when an input's content changes, not its date
 stamp = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))

@@ -39,7 +39,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 50.0,
       "target_ns": 50.0
     }
   ],
@@ -70,7 +70,8 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=strips",
-      "+test=classifier"
+      "+test=classifier",
+      "+test=faults +sram_fault0=flip,u_bank_a.u_sram_3,300,17,28789 +sram_fault1=stuck,u_bank,5,1,101827,201820 +sram_fault2=stuck,u_linebuf,9,0,101827,201820"
     ]
   },
   "spec": "doc/specification.rst",

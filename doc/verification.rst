@@ -6,13 +6,17 @@ against a bit-exact reference model, ``model/stowe_model.py``. Both are
 written from the Stowe-CSC interface document. The model generates the
 stimulus and the expected outputs of every testbench run into
 ``tests/cases/RUN/``. Run ``make cases`` to regenerate them and ``make
-sim`` to run every testbench run in the simulator.
+sim`` to run every testbench run in the simulator. ``make sim`` takes the
+runs and their plusargs from the bench entry of ``design.json``, as the
+sign-off does, and builds the testbench with the memory models of
+``tb/sram_models.sv`` (see Memory faults).
 
 Runs
 ----
 
 Each run is selected with ``+test=RUN``. Every run checks every output
-beat, has a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+beat, has a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
+sign-off allows twelve runs, and all twelve are used.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +30,8 @@ beat, has a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``window``
      - 512-pixel window at the same line rate (4,096-cycle lines)
    * - ``idle``
-     - configuration, then the clock runs with no beats
+     - configuration and a read, then, once the response has left, the
+       clock runs with no beats
    * - ``slowline``
      - full-width lines every 5,000 cycles (the imager's 23 kHz)
    * - ``config``
@@ -44,7 +49,9 @@ beat, has a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``reset``
      - resets in mid-traffic at the minimum length, an access in the
        first cycle after release, a reset in the cycle of a coefficient
-       write followed by a read-back of other words
+       write followed by a read-back of other words, then a reset with a
+       beat waiting through it, the same through the test-mode bypass
+       (see Test mode), and traffic in functional mode again
    * - ``backpressure``
      - 512-pixel window and random ``cls_ready``, ``tile_ready`` low from
        line 60 until the morphology stalls on a pending tile in line 67 and
@@ -64,6 +71,11 @@ beat, has a watchdog, and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        and Booth digit, every network weight at every value, extreme gains
        and offsets, and 32,768 pixels with double errors, which saturate
        ``ECC_DOUBLE``
+   * - ``faults``
+     - three memory tests with faults injected into the memory models:
+       one flipped bit in ``coef_a3``, then a stuck read bit in every
+       macro, then none; each result is read from ``BIST_STATUS``, and a
+       coefficient load and a strip follow (see Memory faults)
 
 Every run whose output ready inputs stay high prints ``FIGURE
 class_latency_cycles`` and ``FIGURE clean_latency_excess_cycles``. The
@@ -131,6 +143,13 @@ with an entry whose kind is ``FF``.
        being presented is withdrawn
      - wait
      - bits 71:64
+   * - 21
+     - ``TEST_RESET``: after the previous beat was accepted, wait ``arg``
+       cycles, then reset in test mode for bits 71:64 cycles of
+       ``scan_clk`` with the beat of bits 63:0 presented (see Test mode);
+       the beat must not be a kept pixel
+     - wait
+     - beat
    * - 30
      - ``WAIT``: present nothing for ``arg`` cycles
      - cycles
@@ -178,4 +197,187 @@ if it has none), then the numbers of entries of ``exp_unf``,
 A pixel is kept when the interface document says so. Kept pixels are
 numbered in the order of acceptance, restarting from 0 after each
 reset. The model computes every expected entry from the stimulus
-alone.
+alone, except the fail flags of the ``faults`` run, which
+``model/make_cases.py`` sets from the faults that it gives the memory
+models.
+
+Test mode
+---------
+
+The ``TEST_RESET`` command checks the reset bypass of the interface
+document's Reset section. The testbench raises ``test_mode`` at a
+falling edge of ``clk``, while ``scan_clk`` is low, so the clock mux
+switches without a glitch. It then runs ``scan_clk`` at 50 ns with
+``scan_en`` low and drives the block from the falling edges of
+``scan_clk``:
+
+#. The beat of the command is presented until ``pix_ready`` rises.
+#. ``rst_n`` falls before the edge that would take the beat. One
+   nanosecond later ``pix_ready``, ``cls_valid`` and ``tile_valid`` must
+   all be low, before any ``scan_clk`` edge could have passed ``rst_n``
+   through the synchronizer.
+#. ``rst_n`` is held low for the command's number of cycles, with the
+   handshake outputs low at every edge.
+#. ``rst_n`` rises with the beat still presented. The beat must be taken
+   exactly as many edges after the release as the first beat after the
+   last functional reset was taken after the edge at which the block
+   left reset. The two beats must be of the same kind, so the case puts
+   a ``RESET`` and a beat of the same kind just before the
+   ``TEST_RESET``. The bypass releases the block at once, so both waits
+   start from the same state, and a lag in the bypass of
+   ``rst_early_n`` shows as a different count.
+#. Four more edges pass with the outputs low, so that the synchronizer
+   sees ``rst_n`` high again, and ``test_mode`` falls at the next
+   falling edge of ``clk``.
+
+Traffic then goes on in functional mode and is checked against the
+model. The normal checks judge no output while the section runs. Both
+waits are two edges in this build.
+
+Memory faults
+-------------
+
+The memories are simulated by own models in ``tb/sram_models.sv``, one
+module for each macro, which the sign-off takes through the ``model``
+key of each ``[[macro]]`` entry in ``signoff/stowe_csc.toml``. They are
+written from the pin behaviour of the kit's models: the BIST port takes
+over every pin while ``A_BIST_EN`` is high, a write with ``A_REN`` high
+also reads the new word, the bit masks apply to writes, and ``A_DOUT``
+holds the last word read. Without a fault they behave as the kit's
+models in every run.
+
+A fault is given by a plusarg ``+sram_faultN=KIND,INSTANCE,...`` with N
+from 0 to 7. It applies to every macro whose own instance path contains
+INSTANCE, so ``u_bank`` names all eight coefficient macros. Each macro
+prints the faults that it takes, and a fault that cannot be read stops
+the run.
+
+.. list-table:: Fault kinds
+   :header-rows: 1
+
+   * - kind
+     - arguments
+     - effect
+   * - ``stuck``
+     - bit, value, from and to in ns
+     - every read between the two times returns the bit at the value
+   * - ``flip``
+     - address, bit, time in ns
+     - the stored bit is inverted at the first clock edge of the macro
+       at or after the time, before that edge's access
+
+The ``faults`` run starts the memory test with ``BEAT_AT`` at fixed
+cycles and gives each fault a window well inside one test. The flip
+lands just after the second March element of the first test, about a
+thousand cycles before the third element reads the word, so the run
+keeps its margin when the start moves by a few hundred cycles. Every
+element after the first reads a word before it writes it, so a flip
+between the first write of a word and its last read is found, unless it
+falls between the read and the write of that word in one element.
+
+.. list-table:: Memory tests of the ``faults`` run
+   :header-rows: 1
+
+   * - start (cycle)
+     - fault
+     - ``BIST_STATUS``
+   * - 200
+     - bit 17 of word 300 of ``coef_a3`` flips
+     - done, fail flag of ``coef_a3`` only
+   * - 12,200
+     - bit 5 of every coefficient macro reads 1, bit 9 of both line
+       buffers reads 0
+     - done, every fail flag
+   * - 24,200
+     - none
+     - done, pass, no fail flag
+
+The last test shows that a new start clears every flag. A coefficient
+load and a strip of traffic then check that the memories work after the
+faults. ``model/make_cases.py`` gives the plusargs of the run and
+refuses to write the cases unless ``design.json`` lists them exactly,
+so the two cannot drift apart.
+
+Gate activity
+-------------
+
+Every clock gate is a ``sg13g2_slgcp_1``, and a gate that opens without
+work costs power that no output shows. ``make gate-activity`` reads the
+switching activity that the sign-off's power check records for the idle
+and window runs (``activity/activity.tcl`` and ``report.json`` of each
+``--out`` folder), finds every gate in the netlist that the run
+simulated (``layout/final.v``), and counts the rising edges of its
+``GCLK`` within the run's power window. It fails on the rules below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - rule
+   * - ``idle``
+     - no gate below the five root gates has an edge; the root gates
+       are listed with their edges
+   * - ``window``
+     - no gate of the memory test (``gclk_bist``, the status bank, the
+       wrappers' BIST request, mode and fail registers), of coefficient
+       staging and read-back, or of a configuration register bank or
+       the configuration bus has an edge
+
+A group with no matching gate, a missing report or activity line, two
+runs with different gates, or a power check that ran another workload
+fails as well. The folders are ``$(BUILD)/signoff-power-idle`` and
+``-window``, which ``make power-ratios`` also uses. Set
+``ACTIVITY_IDLE`` and ``ACTIVITY_WINDOW`` to read others. ``make gate-activity-fails`` copies both runs, gives the
+first calibration stage gate of the idle run and the low staging gate of
+the window run the activity of ``clk``, and must see the script fail on
+both.
+
+The strip-setting copies of ``CLOUD_CLASSES`` and ``DROP_THRESHOLD`` are
+loaded when a strip starts, so they are not in the window run's closed
+set. A leaf gate held open under a closed root shows no edge in either
+run, so these rules find an enable that opens a gate without work, not
+one that stays open while its root runs.
+
+On the final layout both runs pass. No gate of the idle run opens in its
+window of 20,000 cycles, the root gates included, and in the window run
+the 16 memory-test gates, the 5 staging and read-back gates and the 92
+configuration gates stay closed over 92,983 cycles.
+
+Mutants
+-------
+
+The sign-off draws 30 mutants over all modules and 20 more in control
+logic. With the ``faults`` run and the test-mode section the bench
+catches 26 of the 30 and 17 of the 20. The survivors change no output,
+so no input sequence can catch them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no output changes
+   * - ``clear_q`` of the memory test set again whenever the sequencer
+       is idle (``rtl/march_bist.sv``)
+     - the fail flags reach ``BIST_STATUS`` only when a test finishes,
+       and every test clears them in its own first phase before any
+       compare, so extra clears while idle come after the capture
+   * - test enable held high on the partial-product gate of hidden
+       unit 4 (``rtl/clock_gate.sv``)
+     - the partial sum is loaded at edges 6 and 7 of a pixel and read
+       only at edges 7 and 8 of the same pixel, and the pipeline never
+       stalls, so a load at any other edge is never read
+   * - bit 0 of a band-3 partial product inverted (``rtl/calibration.sv``)
+     - the other partial products enter the sum shifted by at least four
+       bits, so the bit changes only bit 0 of the product, which is
+       dropped with bits 11:0
+   * - ``!rst_early_n`` inverted in the enable of the tile stream's
+       control gate (``rtl/tile_out.sv``)
+     - with no response or record pending the control registers load
+       the values that they hold, except ``beat_is_resp``, which is read
+       only while ``tile_valid`` is high
+
+The control survivors are a coefficient macro's read enable raised on
+writes, the hold of the read-ahead that loses the first cycle of a
+memory test, and the tracking gate of a line buffer held open. The
+sign-off's proofs of all seven ran out of time within their limits of
+20 s and 17 s of CPU, which ``patience`` does not raise.

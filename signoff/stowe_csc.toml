@@ -21,11 +21,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Own memory models, which add fault injection to the kit's pin behaviour
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # Scan chains are stitched in layout
 [[inserted]]

@@ -2,20 +2,20 @@
 
 RTL_FILES ?= $(wildcard rtl/*.sv)
 
-SIM_DIR := build/sim
+SIM_DIR := $(or $(BUILD),build)/sim
 SIM_BIN := $(SIM_DIR)/obj/Vstowe_csc_tb
-SIM_RUNS := workload window idle slowline config bist reset backpressure malformed strips classifier
 SIM_PERIOD_NS := 8.695
 
-SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SIM_SRAM_MODELS := \
-	$(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(SIM_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# Runs and their plusargs, as the sign-off takes them from design.json
+SIM_PLUSARGS = $(PYTHON) -c 'import json, sys; [print(entry) for entry in json.load(open("design.json"))["bench"]["plusargs"] if entry.split()[0] == "+test=" + sys.argv[1]]'
+SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(entry.split()[0].split("=", 1)[1] for entry in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+# The memory models are the ones that the sign-off names for each macro
+SIM_SRAM_MODELS := tb/sram_models.sv
 SIM_BENCH_FILES := tb/cell_models.sv tb/stowe_csc_tb.sv
 SIM_FLAGS := --binary --timing -O2 -Wno-fatal --top-module stowe_csc_tb -j 2 -DFUNCTIONAL
 
-.PHONY: sim sim-build $(addprefix sim-,$(SIM_RUNS))
+.PHONY: sim sim-build sim-plusargs-fails $(addprefix sim-,$(SIM_RUNS))
 
 sim-build: $(SIM_BIN)
 
@@ -34,7 +34,9 @@ $(SIM_BIN): $(RTL_FILES) $(SIM_BENCH_FILES) $(SIM_SRAM_MODELS)
 sim_run_case = ( \
 	echo "== $$run"; \
 	start=$$(date +%s%N); status=0; \
-	$(SIM_BIN) +test=$$run +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$run.log 2>&1 || status=$$?; \
+	args=$$($(SIM_PLUSARGS) $$run); \
+	test -n "$$args" || { echo "$$run: no such run in design.json"; args=+test=$$run; status=1; }; \
+	$(SIM_BIN) $$args +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$run.log 2>&1 || status=$$?; \
 	elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	{ grep -v '^- ' $(SIM_DIR)/$$run.log || true; } | tail -n 5; \
 	last=$$({ grep -v '^- ' $(SIM_DIR)/$$run.log || true; } | tail -n 1); \
@@ -51,3 +53,12 @@ sim: $(SIM_BIN)
 	done; \
 	if [ -n "$$failed" ]; then echo "failed runs:$$failed"; exit 1; fi; \
 	echo "all $(words $(SIM_RUNS)) runs passed"
+
+# The case generator must refuse a design.json whose faults run differs
+sim-plusargs-fails:
+	@mkdir -p $(SIM_DIR)
+	sed -E 's/(\+sram_fault0=flip,[^,]+,[0-9]+,)[0-9]+/\1999/' design.json > $(SIM_DIR)/design_damaged.json
+	! cmp -s design.json $(SIM_DIR)/design_damaged.json
+	! $(PYTHON) model/make_cases.py --design $(SIM_DIR)/design_damaged.json --cases $(SIM_DIR)/cases_damaged \
+	  > $(SIM_DIR)/cases_damaged.log
+	grep "FAIL: .* must list the faults run" $(SIM_DIR)/cases_damaged.log

@@ -17,6 +17,11 @@ module stowe_csc_tb;
   localparam int REFETCH_WAIT_LIMIT = 10;
   localparam int PIXEL_CYCLES = 2;
   localparam real KPIXEL_CYCLES_LIMIT = 2000.0;
+  localparam real SCAN_PERIOD_NS = 50.0;
+  localparam real SCAN_HALF_NS = SCAN_PERIOD_NS / 2.0;
+  localparam real SCAN_CHECK_NS = 1.0;
+  localparam int SCAN_WAIT_LIMIT = 64;
+  localparam int SCAN_SETTLE_EDGES = 4;
   localparam logic [31:0] NO_PIXEL = 32'hFFFF_FFFF;
 
   // stimulus commands
@@ -25,6 +30,7 @@ module stowe_csc_tb;
   localparam logic [7:0] COMMAND_CLS_READY = 8'h10;
   localparam logic [7:0] COMMAND_TILE_READY = 8'h11;
   localparam logic [7:0] COMMAND_RESET = 8'h20;
+  localparam logic [7:0] COMMAND_TEST_RESET = 8'h21;
   localparam logic [7:0] COMMAND_WAIT = 8'h30;
   localparam logic [7:0] COMMAND_DRAIN = 8'h31;
   localparam logic [7:0] COMMAND_MARK = 8'h32;
@@ -34,11 +40,13 @@ module stowe_csc_tb;
   localparam logic [7:0] KIND_RESET = 8'h01;
   localparam logic [7:0] KIND_END = 8'hFF;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_FETCH,
     STATE_BEAT,
     STATE_WAIT,
     STATE_RESET,
+    STATE_TEST_WAIT,
+    STATE_TEST,
     STATE_DRAIN,
     STATE_END,
     STATE_TAIL
@@ -113,6 +121,14 @@ module stowe_csc_tb;
   bit reset_by_command;
   bit marker_pending;
   int resets_done;
+
+  // first beat after a reset, and the test-mode section
+  int reset_wait_edges;
+  logic [1:0] reset_wait_kind;
+  int test_start_edge;
+  int test_pulse;
+  bit test_finished;
+  event test_start;
 
   // command engine
   engine_state_t engine;
@@ -302,6 +318,7 @@ module stowe_csc_tb;
         COMMAND_BEAT: estimate += larger(int'(entry[119:96]), 2) + 12;
         COMMAND_BEAT_AT: estimate = larger(estimate, int'(entry[119:96])) + 12;
         COMMAND_RESET: estimate += int'(entry[119:96]) + int'(entry[71:64]) + 12;
+        COMMAND_TEST_RESET: estimate += int'(entry[119:96]) + 400;
         COMMAND_WAIT: estimate += int'(entry[119:96]);
         COMMAND_DRAIN: estimate += 20_000;
         default: estimate += 1;
@@ -326,7 +343,7 @@ module stowe_csc_tb;
     for (int i = 0; i < stim_length && stream_regular; i++) begin
       entry = stim[i];
       word = entry[63:0];
-      if (entry[127:120] == COMMAND_RESET) begin
+      if (entry[127:120] == COMMAND_RESET || entry[127:120] == COMMAND_TEST_RESET) begin
         line_open = 1'b0;
         strip_open = 1'b0;
       end else if (entry[127:120] == COMMAND_BEAT || entry[127:120] == COMMAND_BEAT_AT) begin
@@ -508,6 +525,14 @@ module stowe_csc_tb;
   task automatic accept_beat(input int transfer_edge);
     check_wait(transfer_edge);
     if (failed) return;
+
+    // measure a beat that waited through the release
+    if (after_reset && beat_earliest <= leave_edge) begin
+      reset_wait_edges = transfer_edge - leave_edge;
+      reset_wait_kind = beat_word[49:48];
+      $display("cycle %0d: first beat after reset taken %0d edges after the block left reset",
+               transfer_edge, reset_wait_edges);
+    end
     previous_kept = beat_word[49:48] == 2'd0 && beat_pixel != NO_PIXEL;
     previous_word = beat_word;
     if (previous_kept) idle_since_drain = 1'b0;
@@ -589,6 +614,118 @@ module stowe_csc_tb;
     $finish;
   endtask
 
+  function automatic bit outputs_low();
+    return pix_ready === 1'b0 && cls_valid === 1'b0 && tile_valid === 1'b0;
+  endfunction
+
+  task automatic scan_cycle(input real low_ns);
+    #(low_ns) scan_clk = 1'b1;
+    #(SCAN_HALF_NS) scan_clk = 1'b0;
+  endtask
+
+  // Reset through the test-mode bypass on the scan clock. The beat is
+  // presented until pix_ready rises, and rst_n falls before the edge that
+  // would take it. The handshake outputs must fall at once, because the
+  // bypass hands rst_n to the block without the synchronizer. The same beat
+  // then waits through the release, and must be taken as many edges after
+  // it as after a functional reset, counted from the edge at which the
+  // block leaves reset.
+  task automatic test_section();
+    int edges;
+    $display("cycle %0d: test mode, scan_clk at %0.1f ns", edge_count, SCAN_PERIOD_NS);
+
+    // wait for pix_ready in test mode
+    pix_valid = 1'b1;
+    pix_data = beat_word;
+    edges = 0;
+    do begin
+      scan_cycle(SCAN_HALF_NS);
+      edges++;
+    end while (pix_ready !== 1'b1 && edges < SCAN_WAIT_LIMIT);
+    if (pix_ready !== 1'b1) begin
+      fail($sformatf("pix_ready stayed low for %0d scan_clk edges in test mode", edges));
+      return;
+    end
+
+    // reset before the transfer
+    rst_n = 1'b0;
+    #(SCAN_CHECK_NS);
+    if (!outputs_low()) begin
+      fail($sformatf("handshake outputs did not fall with rst_n in test mode: pix_ready %b, cls_valid %b, tile_valid %b",
+                     pix_ready, cls_valid, tile_valid));
+      return;
+    end
+    skip_to_reset_entries();
+    if (failed) return;
+    for (int cycle = 0; cycle < test_pulse; cycle++) begin
+      scan_cycle(cycle == 0 ? SCAN_HALF_NS - SCAN_CHECK_NS : SCAN_HALF_NS);
+      if (!outputs_low()) begin
+        fail($sformatf("handshake output active in a test-mode reset: pix_ready %b, cls_valid %b, tile_valid %b",
+                       pix_ready, cls_valid, tile_valid));
+        return;
+      end
+    end
+
+    // release with the beat waiting
+    rst_n = 1'b1;
+    edges = 0;
+    do begin
+      scan_cycle(SCAN_HALF_NS);
+      edges++;
+    end while (pix_ready !== 1'b1 && edges < SCAN_WAIT_LIMIT);
+    if (pix_ready !== 1'b1) begin
+      fail($sformatf("pix_ready stayed low for %0d scan_clk edges after a test-mode reset", edges));
+      return;
+    end
+    scan_cycle(SCAN_HALF_NS);
+    edges++;
+    pix_valid = 1'b0;
+    if (pix_ready !== 1'b0) begin
+      fail("pix_ready high in the cycle after a beat taken in test mode");
+      return;
+    end
+    $display("cycle %0d: beat taken %0d scan_clk edges after the test-mode release, %0d edges after a functional one",
+             edge_count, edges, reset_wait_edges);
+    if (reset_wait_edges < 0 || reset_wait_kind != beat_word[49:48]) begin
+      fail("no beat of the same kind waited through a functional reset before the test-mode reset");
+      return;
+    end
+    if (edges != reset_wait_edges) begin
+      fail($sformatf("beat taken %0d edges after the test-mode release but %0d after a functional one",
+                     edges, reset_wait_edges));
+      return;
+    end
+
+    // let the synchronizer see rst_n high before the clock returns
+    repeat (SCAN_SETTLE_EDGES) begin
+      scan_cycle(SCAN_HALF_NS);
+      if (!outputs_low()) begin
+        fail($sformatf("handshake output active in test mode with no work: pix_ready %b, cls_valid %b, tile_valid %b",
+                       pix_ready, cls_valid, tile_valid));
+        return;
+      end
+    end
+    test_finished = 1'b1;
+  endtask
+
+  always @(test_start) test_section();
+
+  // Go on in functional mode as if the beat had been taken just now
+  task automatic finish_test_section(input int next_edge);
+    $display("cycle %0d: back to functional mode", edge_count);
+    last_accept_edge = next_edge - 1;
+    accepted_edge = -1;
+    previous_kept = 1'b0;
+    previous_word = beat_word;
+    after_reset = 1'b0;
+    idle_since_drain = 1'b1;
+    cls_stalled = 1'b0;
+    tile_stalled = 1'b0;
+    quiet_count = 0;
+    command_index++;
+    engine = STATE_FETCH;
+  endtask
+
   // Run the stimulus until a command has to wait for a later edge. Edges are
   // counted from the start, and cycle 0 of BEAT_AT is the edge at which the
   // block leaves the first reset. A gap or reset wait of n after a beat
@@ -648,6 +785,16 @@ module stowe_csc_tb;
                 engine = STATE_RESET;
               end
             end
+            COMMAND_TEST_RESET: begin
+              test_start_edge = larger(next_edge, last_accept_edge + int'(command[119:96]));
+              test_pulse = int'(command[71:64]);
+              beat_word = command[63:0];
+              beat_pixel = NO_PIXEL;
+              if (test_pulse < 1)
+                fail($sformatf("command %0d holds the test-mode reset for no scan_clk cycle", command_index));
+              else
+                engine = STATE_TEST_WAIT;
+            end
             COMMAND_WAIT: begin
               wait_until = edge_count + int'(command[119:96]);
               engine = STATE_WAIT;
@@ -701,6 +848,26 @@ module stowe_csc_tb;
           end
         end
 
+        // Both clocks are low here, so the clock mux switches cleanly
+        STATE_TEST_WAIT: begin
+          if (next_edge >= test_start_edge) begin
+            test_mode = 1'b1;
+            test_finished = 1'b0;
+            engine = STATE_TEST;
+            -> test_start;
+          end
+          blocked = 1'b1;
+        end
+
+        STATE_TEST: begin
+          if (test_finished) begin
+            test_mode = 1'b0;
+            finish_test_section(next_edge);
+          end else begin
+            blocked = 1'b1;
+          end
+        end
+
         STATE_DRAIN: begin
           if (drained()) begin
             idle_since_drain = 1'b1;
@@ -750,6 +917,9 @@ module stowe_csc_tb;
 
     if (edge_count == reset_enter && marker_pending) skip_to_reset_entries();
     if (failed) return;
+
+    // leave the ports to the test-mode section while it runs
+    if (engine == STATE_TEST && !test_finished) return;
 
     // check the outputs of the last edge
     if (judging) begin
@@ -880,6 +1050,11 @@ module stowe_csc_tb;
     reset_by_command = 1'b0;
     marker_pending = 1'b0;
     resets_done = 0;
+    reset_wait_edges = -1;
+    reset_wait_kind = 2'd0;
+    test_start_edge = 0;
+    test_pulse = 0;
+    test_finished = 1'b0;
     engine = STATE_RESET;
     command_index = 0;
     command = '0;
