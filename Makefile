@@ -65,7 +65,7 @@ $(FLOW)/2_scan.odb: $(FLOW)/1_floorplan.odb $(FLOW_COMMON) $(call stamp,flow/sca
 $(FLOW)/3_grid.odb: $(FLOW)/2_scan.odb $(FLOW_COMMON) $(call stamp,flow/power_grid.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/power_grid.tcl 2>&1 | tee $(FLOW)/3_grid.log
 
-$(FLOW)/4_place.odb: $(FLOW)/3_grid.odb $(FLOW_COMMON) $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/report_regions.tcl)
+$(FLOW)/4_place.odb: $(FLOW)/3_grid.odb $(FLOW_COMMON) $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/port_anchor.tcl flow/report_regions.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/place.tcl 2>&1 | tee $(FLOW)/4_place.log
 
 $(FLOW)/5_cts.odb: $(FLOW)/4_place.odb $(FLOW_COMMON) $(call stamp,flow/cts.tcl)

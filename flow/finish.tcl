@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Save the routed design before extraction, which drops the router's patches
+# Save the routed design before extraction
 save_stage final
 write_verilog $::out/final.v
 write_verilog -include_pwr_gnd $::out/final_power.v
@@ -17,10 +17,11 @@ check_antennas
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# Extract parasitics at the slow and fast corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-write_spef $::out/final.spef
+# Extract parasitics: final.spef at the rules' own values for the views,
+# and final_slow.spef and final_fast.spef as the sign-off reads them
+extract_corners final
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

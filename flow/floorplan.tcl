@@ -26,8 +26,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set free_target [expr {$cell_area / $::util_target}]
-puts [format "floorplan: %d flip-flops, %.0f um2 of cells with scan, %.0f um2 of free area wanted" $flops $cell_area $free_target]
+puts [format "floorplan: %d flip-flops, %.0f um2 of cells with scan" $flops $cell_area]
 
 # Find the macros by their place in the hierarchy
 proc macro_of {pattern} {
@@ -61,13 +60,11 @@ proc snap_y {value} {
   return [expr {round($value / $::row_h) * $::row_h}]
 }
 
-# Lay out the macros and their keep-outs for a core height
+# Lay out the macros and their keep-outs in the core
 # Each bank has two rows facing each other across a channel; the central
 # band between the inner rows carries the pipeline from west to east.
-proc plan_for {height} {
+proc plan_for {width height} {
   global big_w big_h small_w small_h
-  set height [snap_y $height]
-  set width [snap_x [expr {$::aspect * $height}]]
   set row_w [expr {2 * $big_w + $::macro_gap_um}]
   set west [snap_x [expr {$::west_strip_share * ($width - $row_w)}]]
   set east [expr {$west + $row_w}]
@@ -146,24 +143,22 @@ proc covered_area {rects width height} {
   return $total
 }
 
-# Find the height whose free area meets the utilization target
-set low 900.0
-set high 3000.0
-for {set step 0} {$step < 40} {incr step} {
-  set middle [expr {($low + $high) / 2.0}]
-  lassign [plan_for $middle] width height macros keepouts
-  set free [expr {$width * $height - [covered_area $keepouts $width $height]}]
-  if {$free < $free_target} {
-    set low $middle
-  } else {
-    set high $middle
-  }
+# Take the frozen outline and report the utilization that it gives
+# The outline must sit on the placement grid, or the rows would not fill it.
+set width $::die_width_um
+set height $::die_height_um
+if {abs([snap_x $width] - $width) > 1e-6 || abs([snap_y $height] - $height) > 1e-6} {
+  error "floorplan: the outline $width x $height um is off the grid of $::site_w x $::row_h um"
 }
-lassign [plan_for $high] width height macros keepouts band_low band_high west east east_pins_low
+lassign [plan_for $width $height] width height macros keepouts band_low band_high west east east_pins_low
 set blocked [covered_area $keepouts $width $height]
 set free [expr {$width * $height - $blocked}]
-puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), %.0f um2 under macros and keep-outs, %.0f um2 free, utilization %.1f%%" \
-  $width $height [expr {$width * $height / 1e6}] $blocked $free [expr {100.0 * $cell_area / $free}]]
+set utilization [expr {$cell_area / $free}]
+puts [format "floorplan: core %.2f x %.2f um (%.3f mm2), fixed; %.0f um2 under macros and keep-outs, %.0f um2 free" \
+  $width $height [expr {$width * $height / 1e6}] $blocked $free]
+puts [format "floorplan: starting utilization %.1f%% (cells with scan over the free area), requirement %.0f%%%s" \
+  [expr {100.0 * $utilization}] [expr {100.0 * $::util_target}] \
+  [expr {$utilization > $::util_target + 0.0005 ? ", over it" : ""}]]
 puts [format "floorplan: central band %.1f um high, west strip %.1f um, east strip %.1f um" \
   [expr {$band_high - $band_low}] $west [expr {$width - $east}]]
 
@@ -225,5 +220,21 @@ set_io_pin_constraint -pin_names $east_pins -region right:$east_pins_low-$band_p
 set_io_pin_constraint -pin_names {clk} -region left:[expr {($band_low + $band_high) / 2.0 - 5.0}]-[expr {($band_low + $band_high) / 2.0 + 5.0}]
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 1.26
 puts [format "floorplan: %d pins west, %d pins east" [llength $west_pins] [llength $east_pins]]
+
+# Fix the clock mux and the root gates beside the clk pin
+# The tree is built below them; dont_touch keeps the tree builder and the
+# repairs from copying, sizing or moving them, and every stage checks them.
+foreach entry [clock_entry_plan] {
+  lassign $entry inst x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set distance [expr {(abs(([$pin xMin] + [$pin xMax]) / 2 - ($x + [[$inst getMaster] getWidth] / 2)) \
+    + abs(([$pin yMin] + [$pin yMax]) / 2 - ($y + [[$inst getMaster] getHeight] / 2))) / double($dbu)}]
+  puts [format "floorplan: %-32s %-16s fixed at (%.2f, %.2f) %s, %.1f um from the clk pin" \
+    [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient $distance]
+}
 
 save_stage 1_floorplan

@@ -9,26 +9,64 @@ set_thread_count $::env(FLOW_THREADS)
 global_placement -density $::place_density -pad_left 1 -pad_right 1
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Anchor the port registers in the strip next to their pins
+# Every register that captures an input or drives an output stands within
+# the port reach of the edge of its pins, so that no path from a port
+# reaches a register outside its strip (Stowe-CSC specification, section
+# Pipeline). Each goes to the free slot nearest the height of its pins,
+# and stays fixed there while the placer brings the logic behind it.
+source [file join [file dirname [info script]] port_anchor.tcl]
+set anchored [anchor_port_registers]
+
 # Place again with the chains in
 global_placement -density $::place_density -pad_left 1 -pad_right 1 -timing_driven -routability_driven
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
-# Put the clock mux, the root gates and their enable flip-flops at the clock entry
-# The placer spreads them toward their far loads; the plan keeps them by
-# the clk pin, so that the tree starts there and the enables arrive early.
+# Put the root enables and the other clock control cells at the clock entry
+# The mux and the root gates stand fixed there since the floorplan. The
+# placer spreads the rest toward their far loads; each root gate's enable
+# flip-flop goes beside its gate, so that the whole cycle of the enable is
+# left to the paths into the flip-flop, which come from all over the die,
+# and the other clock control cells go just east of them.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set entry [[lindex [$clock_pin getBoxes] 0] yMin]
+set gap [expr {round($::clock_entry_gap_um * $dbu)}]
+set row_h [expr {round($::row_h * $dbu)}]
+lassign [clock_entry_cells] mux gates
+set column 0
+set enables {}
+foreach gate $gates {
+  set driver ""
+  set net [[$gate findITerm GATE] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "" || ![[$driver getMaster] isSequential]} {
+    error "place: no enable flip-flop drives [$gate getName]"
+  }
+  lassign [$gate getLocation] x y
+  set x [expr {$x + [[$gate getMaster] getWidth] + $gap}]
+  $driver setLocation $x $y
+  lappend enables [$driver getName]
+  set column [expr {max($column, $x + [[$driver getMaster] getWidth] + $gap)}]
+}
+lassign [$mux getLocation] mux_x mux_y
 set step 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clock[./]} [$inst getName]]} {
-    set x [expr {round((20.0 + 12.0 * ($step % 4)) * $dbu)}]
-    set y [expr {$entry + round((floor($step / 4) * $::row_h - 10.0) * $dbu)}]
+  if {[regexp {^u_clock[./]} [$inst getName]] && [$inst getPlacementStatus] ni {FIRM LOCKED} && [$inst getName] ni $enables} {
+    set x [expr {$column + round(12.0 * ($step % 4) * $dbu)}]
+    set y [expr {$mux_y + (($step / 4) - 2) * $row_h}]
     $inst setLocation $x $y
     incr step
   }
 }
-puts "place: $step clock control cells moved to the clock entry"
+puts "place: [llength $enables] root enables beside their gates, $step other clock control cells at the clock entry"
 
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement

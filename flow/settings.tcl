@@ -1,8 +1,13 @@
 # Stowe-CSC layout settings
 
 # Floorplan
+# The outline is frozen at the figures that the 56% rule gave from the
+# frozen synthesis (Stowe-CSC specification, section RTL freeze), and the
+# floorplan no longer derives it from the netlist it reads. The floorplan
+# reports the starting utilization that results, against the requirement.
+set ::die_width_um 2137.44
+set ::die_height_um 1425.06
 set ::util_target 0.56
-set ::aspect 1.5
 set ::channel_um 120.0
 set ::halo_logic_um 20.0
 set ::halo_channel_um 40.0
@@ -26,6 +31,23 @@ set ::tap_height_um 10.0
 # Scan
 set ::scan_chains 8
 
+# Port registers and chain ends stand within this distance of the die edge
+# of their pins. The west strip, where the stream enters, is 203 um wide,
+# and its rows end 20 um before the bank rows for their keep-out, which
+# leaves 183 um; a scan flip-flop is 16.8 um wide, so a register whose far
+# side lies within 150 um of the edge sits wholly in the strip with room
+# for the legalizer. The east strip is wider and keeps the same bound.
+set ::port_reach_um 150.0
+
+# Clock entry
+# The clock mux and the five root gates stand beside the clk pin, fixed and
+# untouched by the tree builder and every repair (Stowe-CSC specification,
+# section Clocks, gating and reset). Names are matched in the netlist.
+set ::clock_mux_pattern {^u_clock[./]u_clock_mux[./]}
+set ::root_gate_pattern {^u_clock[./]u_root_([a-z]+)[./]}
+set ::root_gate_count 5
+set ::clock_entry_gap_um 4.8
+
 # Placement
 set ::place_density 0.62
 set ::placement_seed 1
@@ -37,12 +59,27 @@ set ::clock_cluster_size 8
 set ::clock_cluster_diameter 60
 set ::hold_margin 0.05
 
+# Extraction of the routed design
+# One extraction with the platform's rules, read with the capacitance
+# scaled for each corner, as the sign-off reads it (its SPEF of each corner
+# differs only in the capacitance unit). Cut resistances are the kit's,
+# from its technology LEF, whatever the estimate settings left in the
+# database.
+set ::extraction_rules IHP_rcx_patterns.rules
+array set ::extraction_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # Repair margins on the routed design
-# Global-route parasitics read lighter than extraction, so the ECO repairs
-# to a margin that extraction then uses up.
-set ::eco_setup_margin 0.10
-set ::eco_slew_margin 20
-set ::eco_cap_margin 20
+# The ECO times and repairs on extracted wires, so the margins cover only
+# the changed nets, which are estimated until they are routed again.
+set ::eco_setup_margin 0.05
+set ::eco_slew_margin 5
+set ::eco_cap_margin 5
+# Rounds of repair, routing and extraction at most
+set ::eco_rounds 3
+# Buffer put beside a macro input whose slew misses on the extracted wires
+set ::eco_pin_buffer sg13g2_buf_4
+# Port registers are brought this far inside the sign-off's skew limit
+set ::eco_skew_margin 0.03
 
 # Routing
 set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

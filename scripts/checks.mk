@@ -1,6 +1,6 @@
 # Layout targets of the specification
 
-.PHONY: check-gating check-gating-fails check-tm2 check-tm2-fails ir-map ir-map-fails report-clock report-clock-fails
+.PHONY: check-gating check-gating-fails check-tm2 check-tm2-fails ir-map ir-map-fails report-clock report-clock-fails clock-entry-fails port-registers port-registers-fails
 
 CHECKS = $(BUILD)/checks
 LAYOUT_DEF ?= $(lastword $(wildcard $(FLOW)/4_place.def $(FLOW)/5_cts.def $(FLOW)/6_route.def $(FLOW)/final.def))
@@ -47,14 +47,55 @@ ir-map-fails:
 	! $(PYTHON) scripts/ir_map.py --ir $(CHECKS)/ir_damaged --def $(IR_DEF) --out $(CHECKS)/ir_damaged > $(CHECKS)/ir_damaged.log
 	grep "VDD: at .* FAIL" $(CHECKS)/ir_damaged.log
 
-# Skew and insertion delay by gated branch, on the latest stage with a tree
+# Clock entry, skew and insertion delay by gated branch and at the port
+# registers, and the root enables' slack, on the latest stage with a tree
+# Each corner is reported in a session of its own, since with several
+# corners loaded a clock's latency mixes them; both run before the verdict.
 CLOCK_STAGE ?= $(basename $(notdir $(lastword $(wildcard $(FLOW)/5_cts.odb $(FLOW)/6_route.odb $(FLOW)/final.odb))))
+CLOCK_CORNERS := slow fast
 report-clock:
 	@mkdir -p $(CHECKS)
-	$(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(ROUTER) flow/report_clock.tcl 2>&1 | tee $(CHECKS)/report_clock.log
+	@test -n "$(CLOCK_STAGE)" || { echo "report-clock: no stage with a clock tree in $(FLOW)"; exit 1; }
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  $(FLOW_ENV) FLOW_CORNERS=$$corner CLOCK_STAGE=$(CLOCK_STAGE) $(ROUTER) flow/report_clock.tcl > $(CHECKS)/report_clock_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^report_clock: stage /,$$p' $(CHECKS)/report_clock_$$corner.log | grep -v '^\[' || true; \
+	  grep -q "^report_clock: PASS at $$corner" $(CHECKS)/report_clock_$$corner.log || status=1; \
+	done; \
+	echo "report-clock: logs in $(CHECKS)/report_clock_*.log"; exit $$status
 
 # The clock report must refuse the placed design, which has no tree
 report-clock-fails:
 	@mkdir -p $(CHECKS)
-	! $(FLOW_ENV) CLOCK_STAGE=4_place $(ROUTER) flow/report_clock.tcl > $(CHECKS)/report_clock_placed.log 2>&1
+	! $(FLOW_ENV) FLOW_CORNERS=slow CLOCK_STAGE=4_place $(ROUTER) flow/report_clock.tcl > $(CHECKS)/report_clock_placed.log 2>&1
 	grep "no clock tree" $(CHECKS)/report_clock_placed.log
+
+# The clock-entry check, which every stage runs before it saves, must fail
+# once a root gate is moved and freed and a second mux hangs on clk
+clock-entry-fails:
+	@mkdir -p $(CHECKS)
+	! $(FLOW_ENV) CLOCK_STAGE=$(CLOCK_STAGE) $(ROUTER) flow/clock_entry_fails.tcl > $(CHECKS)/clock_entry_damaged.log 2>&1
+	grep "clock entry: FAIL: .* not fixed" $(CHECKS)/clock_entry_damaged.log
+	grep "clock entry: FAIL: .* planned" $(CHECKS)/clock_entry_damaged.log
+	grep "clock entry: FAIL: 2 mux cells on the clock path" $(CHECKS)/clock_entry_damaged.log
+
+# Port registers against the edge of their ports, from the sign-off's list
+# of the functional mode at the slow corner and the final layout
+PORT_SIGNOFF ?= $(BUILD)/signoff
+PORT_DEF ?= $(FLOW)/final.def
+port-registers:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/port_registers.py --signoff $(PORT_SIGNOFF) --def $(PORT_DEF) --settings flow/settings.tcl \
+	  --table $(CHECKS)/port_registers.tsv
+
+# The port-register check must fail once a register that meets its bound
+# is moved to the middle of the die in a copy of the layout
+port-registers-fails:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/port_registers.py --signoff $(PORT_SIGNOFF) --def $(PORT_DEF) --settings flow/settings.tcl \
+	  --table $(CHECKS)/port_registers_base.tsv > $(CHECKS)/port_registers_base.log || true
+	name=$$(awk -F'\t' 'NR > 1 && $$7 == "ok" { print $$1; exit }' $(CHECKS)/port_registers_base.tsv); \
+	test -n "$$name" || { echo "port-registers-fails: no register meets its bound to move"; exit 1; }; \
+	$(PYTHON) scripts/damage_def.py --move "$$name" $(PORT_DEF) $(CHECKS)/port_damaged.def; \
+	! $(PYTHON) scripts/port_registers.py --signoff $(PORT_SIGNOFF) --def $(CHECKS)/port_damaged.def --settings flow/settings.tcl \
+	  > $(CHECKS)/port_damaged.log; \
+	grep -F "FAIL $$name " $(CHECKS)/port_damaged.log

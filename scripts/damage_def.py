@@ -1,24 +1,67 @@
 #!/usr/bin/env python3
-"""Write a copy of a placed DEF with floorplan faults, to see the floorplan check fail."""
+"""Write a damaged copy of a placed DEF, to see a layout check fail.
 
+Without --move the copy gets floorplan faults for the floorplan check: a
+widened outline, a macro the other way up, a scan input on the north edge
+and a cut chain link. With --move NAME only that component is moved to the
+middle of the die, for the port-register check.
+"""
+
+import argparse
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
-text = open(source).read()
 
-# Turn the first coefficient macro the other way up
-text, turned = re.subn(r"(u_bank_a\S*u_sram_0\S*\s+RM_IHPSG13_1P_512x64_c2_bm_bist\s+\+\s+\w+\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(N|FS)\b",
-                       lambda match: match.group(1) + ("FS" if match.group(2) == "N" else "N"), text, count=1)
+def floorplan_faults(text):
+    # Widen the frozen outline by one placement site
+    def wider(match):
+        return "DIEAREA ( %s %s ) ( %d %s )" % (match.group(1), match.group(2), int(match.group(3)) + 480, match.group(4))
+    text, widened = re.subn(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", wider, text, count=1)
 
-# Move the first scan input to the north edge
-text, moved = re.subn(r"(-\s+scan_in\\?\[0\\?\]\s+.*?\+\s+PLACED\s+\(\s*)(-?\d+)(\s+)(-?\d+)",
-                      lambda match: match.group(1) + "500000" + match.group(3) + "1400000", text, count=1, flags=re.S)
+    # Turn the first coefficient macro the other way up
+    text, turned = re.subn(r"(u_bank_a\S*u_sram_0\S*\s+RM_IHPSG13_1P_512x64_c2_bm_bist\s+\+\s+\w+\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)(N|FS)\b",
+                           lambda match: match.group(1) + ("FS" if match.group(2) == "N" else "N"), text, count=1)
 
-# Cut one link of the first chain
-text, cut = re.subn(r"\(\s*(\S+)\s+SCD\s*\)", "", text, count=1)
+    # Move the first scan input to the north edge
+    text, moved = re.subn(r"(-\s+scan_in\\?\[0\\?\]\s+.*?\+\s+PLACED\s+\(\s*)(-?\d+)(\s+)(-?\d+)",
+                          lambda match: match.group(1) + "500000" + match.group(3) + "1400000", text, count=1, flags=re.S)
 
-print("damage_def: turned %d macro, moved %d pin, cut %d chain link" % (turned, moved, cut))
-if not (turned and moved and cut):
-    sys.exit("damage_def: could not damage every part")
-open(target, "w").write(text)
+    # Cut one link of the first chain
+    text, cut = re.subn(r"\(\s*(\S+)\s+SCD\s*\)", "", text, count=1)
+
+    print("damage_def: widened %d outline, turned %d macro, moved %d pin, cut %d chain link" % (widened, turned, moved, cut))
+    if not (widened and turned and moved and cut):
+        sys.exit("damage_def: could not damage every part")
+    return text
+
+
+def move_component(text, name):
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        sys.exit("damage_def: no die area")
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    escaped = re.escape(name.replace("[", "\\[").replace("]", "\\]"))
+    pattern = r"(^\s*-\s+(?:%s|%s)\s+\S+\s[^;]*?\+\s+(?:PLACED|FIRM)\s+\(\s*)(-?\d+)(\s+)(-?\d+)" % (escaped, re.escape(name))
+    middle_x = (x0 + x1) // 2 // 480 * 480
+    middle_y = (y0 + y1) // 2 // 3780 * 3780
+    text, moved = re.subn(pattern, lambda match: "%s%d%s%d" % (match.group(1), middle_x, match.group(3), middle_y),
+                          text, count=1, flags=re.M)
+    print("damage_def: moved %d component %s to (%.2f, %.2f) um" % (moved, name, middle_x / 1000.0, middle_y / 1000.0))
+    if not moved:
+        sys.exit("damage_def: no placed component %s" % name)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--move", help="move only this component to the middle of the die")
+    args = parser.parse_args()
+    text = open(args.source).read()
+    text = move_component(text, args.move) if args.move else floorplan_faults(text)
+    open(args.target, "w").write(text)
+
+
+if __name__ == "__main__":
+    main()
