@@ -19,6 +19,7 @@ include tools/sim.mk
 include tb/sim.mk
 include scripts/checks.mk
 include scripts/activity.mk
+include scripts/handoff.mk
 
 # Content stamps: a stage reruns when an input's content changes, not its date
 stamp = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
@@ -86,26 +87,11 @@ $(FLOW)/final.def: $(FLOW)/8_eco_shift.odb $(FLOW_COMMON) $(call stamp,flow/fini
 $(FLOW)/final.gds: $(FLOW)/final.def $(call stamp,flow/def2gds.py)
 	$(PYTHON_EXE) flow/def2gds.py $(FLOW)/final.def $@
 
-VIEW_CORNERS := slow typ fast
-$(addprefix $(FLOW)/stowe_csc_,$(addsuffix .lib,$(VIEW_CORNERS))): $(FLOW)/stowe_csc_%.lib: $(FLOW)/final.def $(call stamp,flow/timing_view.tcl)
-	VIEW_CORNER=$* $(FLOW_ENV) $(ROUTER) flow/timing_view.tcl 2>&1 | tee $(FLOW)/view_$*.log
-
-# Views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC
-views: $(FLOW)/final.gds $(addprefix $(FLOW)/stowe_csc_,$(addsuffix .lib,$(VIEW_CORNERS)))
-	cp constraints/func.sdc constraints/shift.sdc $(FLOW)/
-	ls -l $(FLOW)/final.gds $(FLOW)/stowe_csc.lef $(FLOW)/stowe_csc_*.lib $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/func.sdc $(FLOW)/shift.sdc
-
 floorplan: $(FLOW)/1_floorplan.odb
 place: $(FLOW)/4_place.odb
 final: $(FLOW)/final.gds
 cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/6_route.odb
-
-# Picture of the final layout
-picture: doc/layout.png
-doc/layout.png: $(FLOW)/final.def
-	PICTURE_DEF=$(FLOW)/final.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=3.0 \
-	  QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW)/4_place.odb
@@ -127,23 +113,6 @@ early: $(FLOW)/4_place.odb
 
 bench:
 	signoff run signoff/stowe_csc.toml --only lock,design,bench --out $(BUILD)/signoff-bench
-
-# Every sign-off check on the final layout
-signoff: $(FLOW)/final.gds
-	signoff run signoff/stowe_csc.toml --out $(BUILD)/signoff
-
-# Standard-cell power of the idle and window runs against full load
-POWER_RUNS := workload idle window
-$(addprefix $(BUILD)/signoff-power-,$(addsuffix /report.json,$(POWER_RUNS))): $(BUILD)/signoff-power-%/report.json: $(FLOW)/final.gds
-	signoff run signoff/stowe_csc.toml -D power_run=$* --only power --out $(BUILD)/signoff-power-$* || true
-	test -s $@
-
-power-ratios: $(addprefix $(BUILD)/signoff-power-,$(addsuffix /report.json,$(POWER_RUNS)))
-	$(PYTHON) scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--$(run) $(BUILD)/signoff-power-$(run)/report.json)
-
-# The power check must fail when idle costs as much as full load
-power-ratios-fails: $(BUILD)/signoff-power-workload/report.json
-	! $(PYTHON) scripts/power_ratios.py --workload $< --idle $< --window $<
 
 # Testbench, mutants, coverage and lock as sign-off judges them
 function:

@@ -2,6 +2,7 @@
 """Clock-gate activity of the idle and window runs"""
 
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -22,6 +23,8 @@ CLOSED_IN_WINDOW = {
     ],
     "configuration registers": [
         r"^u_front\.u_ingress\.u_gate_(cfg|response|window_regs)$",
+        r"^u_classifier\.u_line\.u_gate_valid$",
+        r"^u_classifier\.u_line\.g_stage\[\d+\]\.u_gate_stage$",
         r"^u_classifier\.u_features\.g_test\[\d+\]\.u_gate_test$",
         r"^u_classifier\.u_tree\.g_node\[\d+\]\.u_gate_node$",
         r"^u_classifier\.u_tree\.g_leaf\[\d+\]\.u_gate_leaf$",
@@ -29,6 +32,14 @@ CLOSED_IN_WINDOW = {
         r"^u_classifier\.u_network\.g_output\[\d+\]\.u_gate_(low|bias)$",
         r"^u_back\.u_morph\.u_gate_classes$",
         r"^u_back\.u_tiles\.u_gate_threshold$",
+    ],
+}
+
+# Gates that must open while the window run's pixels flow
+OPEN_IN_WINDOW = {
+    "pixel port": [
+        r"^u_front\.u_ingress\.u_port\.u_gate_beat$",
+        r"^u_front\.u_ingress\.u_port\.u_gate_decision$",
     ],
 }
 
@@ -62,7 +73,18 @@ def read_gates(path):
     return gates
 
 
-def read_run(name, folder, gates):
+def digest(path):
+    hasher = hashlib.sha256()
+    try:
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                hasher.update(block)
+    except OSError as error:
+        fail("cannot read the layout %s: %s" % (path, error))
+    return hasher.hexdigest()
+
+
+def read_run(name, folder, gates, layout=None):
     """Rising edges on each gate output within the run's power window."""
     report_path = folder + "/report.json"
     activity_path = folder + "/activity/activity.tcl"
@@ -70,6 +92,10 @@ def read_run(name, folder, gates):
         report = json.load(open(report_path))
     except (OSError, ValueError) as error:
         fail("cannot read %s: %s" % (report_path, error))
+    if layout:
+        read = {path: value for path, value in report.get("inputs", {}).items() if path.endswith(".def")}
+        if list(read.values()) != [layout[1]]:
+            fail("%s: the %s run was not made on %s" % (report_path, name, layout[0]))
     check = report.get("checks", {}).get("power")
     if not check or check.get("status") != "pass":
         fail("%s: the power check of the %s run did not pass (%s)"
@@ -146,6 +172,15 @@ def check_window(edges):
         for gate in sorted(members):
             if edges[gate]:
                 report_fail("window: %s gate %s opened %d times while only pixels flow" % (group, gate, edges[gate]))
+    for group, patterns in OPEN_IN_WINDOW.items():
+        for pattern in patterns:
+            members = [gate for gate in edges if re.search(pattern, gate)]
+            if not members:
+                report_fail("window: %s: no gate matches %s" % (group, pattern))
+            for gate in sorted(members):
+                print("  window %-30s %-40s %6d edges" % (group, gate, edges[gate]))
+                if not edges[gate]:
+                    report_fail("window: %s gate %s never opened while pixels flow" % (group, gate))
 
 
 def main():
@@ -154,7 +189,9 @@ def main():
     parser.add_argument("--window", required=True, help="sign-off folder of the window power run")
     parser.add_argument("--netlist", help="netlist whose %s instances are the gates; default: the netlist "
                         "that each power run exported (layout/final.v)" % GATE_CELL)
+    parser.add_argument("--layout", help="DEF of the layout that both runs must have read")
     args = parser.parse_args()
+    layout = (args.layout, digest(args.layout)) if args.layout else None
 
     # Take the gates of the netlist that each run simulated
     idle_gates = read_gates(args.netlist or args.idle + "/layout/final.v")
@@ -163,11 +200,11 @@ def main():
         fail("the idle and window runs have different clock gates, so they come from different layouts")
 
     # Count each run's edges
-    idle = read_run("idle", args.idle, idle_gates)
+    idle = read_run("idle", args.idle, idle_gates, layout)
     show_busiest("idle", idle)
     check_idle(idle)
 
-    window = read_run("window", args.window, window_gates)
+    window = read_run("window", args.window, window_gates, layout)
     show_busiest("window", window)
     check_window(window)
 

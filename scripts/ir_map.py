@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import struct
@@ -157,7 +158,7 @@ class Picture:
                          + chunk(b"IEND", b""))
 
 
-def draw(net, die, points, segments, taps, low, high, supply, step, path):
+def draw(net, die, points, segments, taps, low, high, supply, step, path, label=""):
     margin, bar = 16, 18
     columns = int((die[2] - die[0]) / step) + 1
     rows = int((die[3] - die[1]) / step) + 1
@@ -210,7 +211,7 @@ def draw(net, die, points, segments, taps, low, high, supply, step, path):
     picture.box(scale_left - 1, top - 1, scale_left + bar, top + rows, (0, 0, 0), filled=False)
     picture.text(scale_left + bar + 4, top, "%.2f mV" % (1e3 * high), (0, 0, 0))
     picture.text(scale_left + bar + 4, top + rows - 10, "%.2f mV" % (1e3 * low), (0, 0, 0))
-    picture.text(left, margin - 4, "%s  %.2f mV = %.2f %%" % (net, 1e3 * high, 100 * high / supply), (0, 0, 0))
+    picture.text(left, margin - 4, "%s  %.2f mV = %.2f %%%s" % (net, 1e3 * high, 100 * high / supply, label), (0, 0, 0))
     picture.write(path)
 
 
@@ -224,12 +225,26 @@ def main():
     parser.add_argument("--load", type=float, default=1.25, help="power at which the limit applies, over the run's")
     parser.add_argument("--limit", type=float, default=2.0, help="largest drop at that power, in percent")
     parser.add_argument("--step", type=float, default=4.0, help="um per pixel")
+    parser.add_argument("--scaled", action="store_true", help="draw and report the drop at --load times the run's power")
+    parser.add_argument("--tag", default="", help="added to the picture's name, ir_NET<tag>.png")
+    parser.add_argument("--summary", help="JSON file for the worst drop of each net")
+    parser.add_argument("--against", help="summary of another run, to which each worst drop is compared")
     arguments = parser.parse_args()
+    factor = arguments.load if arguments.scaled else 1.0
+    against = None
+    if arguments.against:
+        try:
+            against = json.load(open(arguments.against))
+        except (OSError, ValueError) as error:
+            fail("cannot read the summary %s: %s" % (arguments.against, error))
 
     die, taps, uses = read_def(arguments.def_path, arguments.nets)
     print("ir_map: die %.2f by %.2f um" % (die[2] - die[0], die[3] - die[1]))
     os.makedirs(arguments.out, exist_ok=True)
     missed = []
+    summary = {}
+    if factor != 1.0:
+        print("ir_map: drops scaled to %g times the run's power" % factor)
     for net in arguments.nets:
         # Read the pin voltages
         path = os.path.join(arguments.ir, net + ".voltage.csv")
@@ -239,7 +254,7 @@ def main():
             fail("%s is neither a power nor a ground net in %s" % (net, arguments.def_path))
         ground = uses[net] == "GROUND"
         nominal = 0.0 if ground else arguments.supply
-        points = [(number(row[3], path), number(row[4], path), abs(volt - nominal)) for row, volt in zip(rows, volts)]
+        points = [(number(row[3], path), number(row[4], path), factor * abs(volt - nominal)) for row, volt in zip(rows, volts)]
         worst = max(range(len(points)), key=lambda index: points[index][2])
         low = min(point[2] for point in points)
         high = points[worst][2]
@@ -261,7 +276,7 @@ def main():
         # Report the drop at this power and at the limit's
         row = rows[worst]
         share = 100 * high / arguments.supply
-        scaled = share * arguments.load
+        scaled = share * arguments.load / factor
         verdict = "PASS" if scaled <= arguments.limit else "FAIL"
         print("ir_map: %s: drop %.3f to %.3f mV, mean %.3f mV" % (net, 1e3 * low, 1e3 * high, 1e3 * mean))
         print("ir_map: %s: worst %.3f mV = %.3f %% of %g V at %s (%s, %s)"
@@ -270,11 +285,24 @@ def main():
               % (net, arguments.load, scaled, arguments.limit, verdict))
         if verdict != "PASS":
             missed.append(net)
+        summary[net] = {"worst_mv": 1e3 * high, "worst_pct": share, "at": row[0].replace("\\", ""),
+                        "x_um": number(row[3], path), "y_um": number(row[4], path), "scale": factor}
+        if against is not None:
+            if net not in against or against[net].get("worst_mv", 0) <= 0:
+                fail("%s has no worst drop in %s" % (net, arguments.against))
+            other = against[net]["worst_mv"] / against[net].get("scale", 1.0) * factor
+            print("ir_map: %s: worst %.3f mV against %.3f mV in the other run, ratio %.3f" % (net, 1e3 * high, other, 1e3 * high / other))
+            summary[net]["ratio"] = 1e3 * high / other
 
         # Draw the map
-        picture = os.path.join(arguments.out, "ir_%s.png" % net)
-        draw(net, die, points, grid, taps[net], low, high, arguments.supply, arguments.step, picture)
+        picture = os.path.join(arguments.out, "ir_%s%s.png" % (net, arguments.tag))
+        draw(net, die, points, grid, taps[net], low, high, arguments.supply, arguments.step, picture,
+             "  x%g" % factor if factor != 1.0 else "")
         print("ir_map: %s: wrote %s, %d kB" % (net, picture, (os.path.getsize(picture) + 1023) // 1024))
+    if arguments.summary:
+        with open(arguments.summary, "w") as stream:
+            json.dump(summary, stream, indent=1)
+        print("ir_map: wrote %s" % arguments.summary)
     if missed:
         fail("drop over %g %% on %s" % (arguments.limit, " ".join(missed)))
     print("ir_map: PASS")
