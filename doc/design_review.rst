@@ -212,8 +212,9 @@ Review of the changed plan
        times the macro activity of full load.
      - minor
      - None. The test runs at power-up, not while imaging, and the
-       interface document says so.
-     - none
+       interface document says so. Its static drop is about a quarter
+       of full load's.
+     - drop analysis of ``test=bist`` in the hand-off package
    * - D11
      - The specification gave no floorplan figures.
      - minor
@@ -332,3 +333,77 @@ starting utilization of the frozen outline is now above 56%.
        acceptance, a read captures the state after edge 0 at edge 1,
        and the interface bounds every cleaned code.
      - cleaned latency figure of every run
+
+Findings of the first whole sign-off
+------------------------------------
+
+The whole sign-off of run 06 and a reading of what it left gave the
+findings below. Each was fixed at its cause, and the runs in ``runs/``
+from run 08 on record the figures before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Port-register skew was 0.62 ns against 0.5: the pixel port
+       reached the ingress state, the read-ahead and the bank request
+       flip-flops 1.5 to 2 mm from the west pins, 575 port registers in
+       all, and the tree clocked the far ones late.
+     - serious
+     - The beat register and the registered decision end every port
+       path at the west edge (W1). Port registers are held in the strip
+       of their pins during placement, and scan chains start and end
+       within 150 um of their pins.
+     - sign-off clocks; ``make port-registers`` (209 registers, none
+       farther than 150 um from its edge); run 08
+   * - S2
+     - The tree builder cloned the clock mux into five cells and
+       placed the root gates where it liked.
+     - serious
+     - The mux and the root gates are placed fixed beside the ``clk``
+       pin and kept from every tree and repair step; each stage checks
+       the clock entry.
+     - ``make report-clock``; ``make clock-entry-fails``; run 09
+   * - S3
+     - One repair buffer drove 303.4 fF against 300 after extraction:
+       the ECO repaired on global-route estimates, with a tenth of the
+       kit's cut resistance, another Liberty and the constraints read
+       before the parasitics.
+     - serious
+     - The ECO extracts the routed design at the slow and fast corners
+       as sign-off does, repairs on those parasitics, routes the
+       changes and extracts again.
+     - sign-off electrical and slack; run 09
+   * - S4
+     - A register write inside a line waited for the pipeline to
+       drain, so the cleaned codes of ``test=classifier`` left 303
+       cycles after three line periods, against 64.
+     - serious
+     - Writes travel in order down the write line (W2 to W4). What is
+       left is the input time of the run's own register beats between
+       the pixels a code depends on.
+     - ``test=classifier`` (165); run 08
+   * - S5
+     - No run injected a memory fault or used test mode, so the memory
+       test's fail and clear paths and the early-reset bypass could
+       change without any run failing.
+     - serious
+     - Own memory models inject faults by plusargs; ``test=faults``
+       checks the fail flags of exactly the faulty macros, their clear
+       and a clean test after; ``test=reset`` ends with a test-mode
+       reset through the bypass.
+     - sign-off mutants (27 of 30, 17 of 20 in control)
+   * - S6
+     - A clock gate held open costs power with no output changed, and
+       no check saw it.
+     - minor
+     - ``make gate-activity`` counts clock edges on every gated branch
+       in the idle and window power runs and fails on a gate that opens
+       without work for its unit.
+     - ``make gate-activity``, ``make gate-activity-fails``

@@ -573,9 +573,10 @@ changes: end the strip with eos or CONTROL bit 0 and try again.
 While the test runs, ``pix_ready`` stays low. It takes about 10,300
 cycles. It runs March C- on all ten memories at once, at most one
 access to a memory every two cycles, and then sets BIST_STATUS to 2
-with bit 2 high if no fail flag is set. The test draws more power than
-full load, because every memory is accessed every other cycle, so it
-is meant for test at power-up, not during imaging. The test leaves every
+with bit 2 high if no fail flag is set. Every memory is accessed every
+other cycle, the heaviest memory load of the block (about 58 times the
+memory power of full load, 68% of its total power), so the test is
+meant for power-up, not during imaging. The test leaves every
 coefficient word at zero, which decodes as a double error, so every
 pixel gets the ECC error flag until its words are loaded again. The
 line buffers need no reload.

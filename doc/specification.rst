@@ -393,6 +393,13 @@ register has its own gate below that. All gates are
 ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on the test
 enable.
 
+The clock mux and the five root gates are placed fixed beside the
+``clk`` pin, within 30 um of it, and neither the tree builder nor any
+repair may change them. The tree is built below them. To balance the
+branches, the tree builder puts delay buffers between the mux and the
+root gates of the shorter branches, so those buffers run while their
+branch is gated; the idle power figure includes them.
+
 Each root enable is one flip-flop on ``clk_core`` whose output goes
 straight to its gate. It is set from registered state, one cycle
 ahead: the unit's own busy state, and the work that the unit in front
@@ -525,23 +532,24 @@ that synthesis sizes differently for the changed paths.
 Outline
 ~~~~~~~
 
-The floorplan script derives the outline from the netlist it reads.
-With every flip-flop at its scan size, the six-unit netlist has
+The outline was derived once, at RTL freeze, from the netlist of that
+time. With every flip-flop at its scan size, the six-unit netlist had
 759,432 um2 of cells, which at 56% needs 1,356,128 um2 of free area.
 The macros (1,299,800 um2) and their keep-outs (20 um on faces that
-meet logic, 40 um across a bank channel) cover 1,674,161 um2. A
-rectangle of 1.5:1 that leaves exactly the free area is 2132.16 by
-1421.28 um (3.030 mm2). The bank rows are 1,569 um long, which leaves a
-west strip of 203 um and an east strip of 361 um, and the central band
-is 414 um high between the inner rows.
+meet logic, 40 um across a bank channel) cover 1,674,161 um2, so a
+rectangle of 1.5:1 with that free area is 2137.44 by 1425.06 um once
+rows and sites are snapped (3,045,980 um2). The bank rows are 1,569 um
+long, which leaves a west strip of 203 um and an east strip of 361 um,
+and the central band is 417 um high between the inner rows.
 
-The current netlist has 797,631 um2 of cells at scan size. The frozen
-outline of 2137.44 by 1425.06 um leaves 1,371,818 um2 of free area, so
-its starting utilization rises from 55.4% to 58.1%, over the 56% of the
-rule. The rule itself would now ask for a die of about 3,099,000 um2,
-more than the 3,046,000 um2 of the locked goal. The outline stays
-frozen until a placement of the current netlist shows whether 58.1%
-places and routes.
+The floorplan now takes this outline as fixed figures and reports the
+utilization that results. The current netlist has 797,824 um2 of cells
+at scan size in 1,371,463 um2 of free area, a starting utilization of
+58.2% against the 56% of the rule. The 2,400 extra cells are the beat
+register, the write line and synthesis of the changed units (see finding W6
+of the design review). They place at 61.9% and route
+with no overflow, so the outline stays frozen and the 58.2% is listed
+as a deviation.
 
 Memory read timing
 ~~~~~~~~~~~~~~~~~~
