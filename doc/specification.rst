@@ -551,6 +551,17 @@ of the design review). They place at 61.9% and route
 with no overflow, so the outline stays frozen and the 58.2% is listed
 as a deviation.
 
+The placement of the release layout is shown below, each cell coloured
+by its unit, with the macros and their keep-outs. The pixel stream
+enters at the west edge, runs through calibration, features, the tree
+and the network in the central band, and reaches the morphology, tile
+statistics and output queues in the east strip. The bank logic and the
+read-ahead fill the channels between each bank's two macro rows. The
+picture is drawn by ``make placement-picture``.
+
+.. image:: placement.png
+   :width: 640
+
 Memory read timing
 ~~~~~~~~~~~~~~~~~~
 
@@ -616,9 +627,9 @@ buffers are not rotated, so their supply bars run upright like those
 of the coefficient macros and the same straps reach them.
 
 The specification allows 2% per rail at 1.25 times full-load power,
-which the sign-off holds as 1.6% at full load. The first routed layout
-dropped 7.0 mV on VDD and 6.6 mV on VSS at 32.8 mW, 0.58% of 1.2 V, or
-0.73% at 1.25 times full load, so the grid leaves a wide margin and the
+which the sign-off holds as 1.6% at full load. The release layout drops
+7.0 mV on VDD and on VSS at 33.2 mW, 0.58% of 1.2 V, or 0.73% at 1.25
+times full load, so the grid leaves a wide margin and the
 Metal5 straps over the macros need not be denser.
 
 Power modes

@@ -320,17 +320,24 @@ simulated (``layout/final.v``), and counts the rising edges of its
    * - ``window``
      - no gate of the memory test (``gclk_bist``, the status bank, the
        wrappers' BIST request, mode and fail registers), of coefficient
-       staging and read-back, or of a configuration register bank or
-       the configuration bus has an edge
+       staging and read-back, of a configuration register bank, the
+       configuration bus or the write line has an edge, and both gates
+       of the pixel port have edges
 
 A group with no matching gate, a missing report or activity line, two
 runs with different gates, or a power check that ran another workload
 fails as well. The folders are ``$(BUILD)/signoff-power-idle`` and
 ``-window``, which ``make power-ratios`` also uses. Set
-``ACTIVITY_IDLE`` and ``ACTIVITY_WINDOW`` to read others. ``make gate-activity-fails`` copies both runs, gives the
-first calibration stage gate of the idle run and the low staging gate of
-the window run the activity of ``clk``, and must see the script fail on
-both.
+``ACTIVITY_IDLE`` and ``ACTIVITY_WINDOW`` to read others, and
+``ACTIVITY_LAYOUT`` to the DEF the runs must have been made on. ``make
+gate-activity-fails`` copies both runs, gives the first calibration
+stage gate of the idle run and the low staging gate and a write-line
+gate of the window run the activity of ``clk``, stops a pixel-port
+gate, and must see the script fail on each. On the release layout
+(run 10) no gate of 312 opens in the idle run, and in the window run
+the 16 memory-test, 5 staging and 102 configuration gates stay shut
+over 95,234 cycles while the pixel-port gates open 12,288 and 24,576
+times.
 
 The strip-setting copies of ``CLOUD_CLASSES`` and ``DROP_THRESHOLD`` are
 loaded when a strip starts, so they are not in the window run's closed

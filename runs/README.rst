@@ -82,3 +82,30 @@ area with macros as the layout reports it.
      - none
      - 0
      -
+   * - :doc:`08 <08_port_register>`
+     - 93dfdb2
+     - synthesis, testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`09 <09_extracted_eco>`
+     - e9d6973
+     - ECO, partial sign-off
+     - 0.439
+     - 0
+     - 0.074
+     - none
+     - 0
+     - 
+   * - :doc:`10 <10_release_signoff>`
+     - 3db2183
+     - GDS, whole sign-off and own checks
+     - 0.439
+     - 0
+     - 0.074
+     - none
+     - 0, 0
+     - 2,221,878
