@@ -12,7 +12,10 @@ document.
 Every figure below comes from the layout of commit e9d6973 (run 09 in
 the layout runs), built with ``make final`` and measured on it by
 ``make handoff`` and by the sign-off's parasitics, slack, electrical
-and clocks checks, unless another source is named. The manifest of
+and clocks checks, unless another source is named. The release layout
+of run 10 (commit 3db2183, the same flow and RTL rebuilt from a clean
+checkout) gives the same figures, and its whole sign-off passes every
+check but the cleaned-latency goal that the README lists. The manifest of
 each package names the layout that it was built from.
 
 The hand-off package
@@ -498,8 +501,7 @@ How the views are built and checked
        loaded nets annotated in its own extraction of the same layout
    * - constraints
      - the block's SDC of each mode, as the sign-off reads it
-     - the sign-off's sdc, constrained and exceptions checks, not yet
-       run on this layout
+     - the sign-off's sdc, constrained and exceptions checks (run 10)
 
 The three parasitics files hold one extraction. The slow and fast files
 differ from the typical one only in the capacitance unit, 1.12 and
@@ -511,9 +513,10 @@ uses another extraction engine.
 Open points
 -----------
 
-The whole sign-off of this layout is still to be run. Until then DRC,
-LVS, the function checks and the constraint checks are known only from
-the layout of commit 436bff5, which passed DRC and LVS with the kit's
-decks. On this layout the sign-off's slack, electrical, clocks and
-parasitics checks pass, with a setup slack of 0.439 ns in func at the
-slow corner and a hold slack of 0.074 ns in shift at the fast corner.
+The whole sign-off of the release layout (run 10) passes every check,
+DRC and LVS with the kit's decks included, with a setup slack of 0.439
+ns in func at the slow corner and a hold slack of 0.074 ns in shift at
+the fast corner. Its one open item is the cleaned-latency goal of
+``test=classifier``, which that run's register beats between the
+pixels a code depends on cause (see the README). The starting
+utilization of the frozen outline is 58.2% against the 56% target.

@@ -109,3 +109,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,221,878
+   * - :doc:`11 <11_release>`
+     - 3db2183
+     - release sign-off
+     - 0.439
+     - 0
+     - 0.074
+     - none
+     - 0, 0
+     - 2,221,878
