@@ -106,16 +106,10 @@ beat of kind 3 is accepted and has no effect. Flags on a beat that is
 not a pixel are ignored.
 
 The block accepts at most one beat every two cycles, so ``pix_ready`` is
-low in the cycle after an accepted beat, with one exception. A write to
-an address from 0x0010 to 0x008F (ND_TEST to OUTPUT_BIAS, a classifier
-write) can raise ``pix_ready`` for the next cycle before the next beat
-has been seen. The beat then taken waits inside the block until it can
-go on, as it would otherwise have waited at the port, and if it is
-itself a classifier write that goes on at once, ``pix_ready`` stays
-high. A run of classifier writes is so accepted at up to one a cycle.
-``pix_ready`` can be low for longer, as described below, and otherwise
-it may depend on the beat that is presented. A beat is never dropped
-once it has been presented: it waits until it is accepted.
+low in the cycle after every accepted beat. It can be low for longer,
+as described below, and it may depend on the beat that is presented.
+A beat is never dropped once it has been presented: it waits until it
+is accepted.
 
 Lines and strips
 ----------------
@@ -507,9 +501,7 @@ ones. No write waits for earlier pixels to finish. A write to ND_TEST,
 TREE_NODE, TREE_LEAF, HIDDEN_WEIGHT, HIDDEN_BIAS, OUTPUT_WEIGHT,
 OUTPUT_WEIGHT_HIGH, OUTPUT_BIAS, COEF_STAGE_LOW, COEF_STAGE_HIGH,
 COEF_RAW, CLOUD_CLASSES or DROP_THRESHOLD, or to a read-only or
-unlisted address, takes two cycles of the stream like a pixel, except
-that a classifier write right behind another classifier write takes one
-(see Input beats).
+unlisted address, takes two cycles of the stream like a pixel.
 
 A write to CONTROL, WIN_START, WIN_WIDTH, COEF_COMMIT, COEF_READ_ADDR or
 BIST_CTRL acts on the coefficient read-ahead or the line state, and
@@ -521,10 +513,9 @@ Coefficient words), and after COEF_READ_ADDR the next beat waits until
 COEF_READ_LOW and COEF_READ_HIGH hold the word.
 
 A read returns the registers as they are after every earlier beat has
-taken effect. It goes on no earlier than ten cycles after a write to
-ND_TEST to OUTPUT_BIAS, and only once the response of the previous read
-has left. A read taken right behind a classifier write waits inside
-the block for that, and the next beat waits behind it. A read of ECC_CORRECTED, ECC_DOUBLE or FRAME_ERRORS
+taken effect. It is accepted no earlier than ten cycles after a write
+to ND_TEST to OUTPUT_BIAS, and only once the response of the previous
+read has left. A read of ECC_CORRECTED, ECC_DOUBLE or FRAME_ERRORS
 counts every pixel accepted before it.
 
 WIN_START, WIN_WIDTH, CLOUD_CLASSES and DROP_THRESHOLD read back at
@@ -657,8 +648,6 @@ those pixels delays the next one by its own cost:
      - cycles it adds
    * - write that takes two cycles (see When settings take effect)
      - 2
-   * - run of ``n`` classifier writes (ND_TEST to OUTPUT_BIAS)
-     - ``n + 1`` (2 for one)
    * - read
      - 2, or 6 right behind another read, or 10 right behind a write to
        ND_TEST to OUTPUT_BIAS
@@ -669,12 +658,8 @@ those pixels delays the next one by its own cost:
    * - COEF_COMMIT, WIN_START, WIN_WIDTH
      - 12
 
-A pixel taken right behind a classifier write goes on one cycle after
-its acceptance, so its unfiltered code can leave 15 cycles after that
-edge and its cleaned codes one cycle later than the table above gives.
-The pixel after it is accepted three cycles after it instead of two.
 The cleaned code therefore leaves within three line periods plus 64
-cycles while the beats among those pixels add at most 40 cycles, for
-example a run of 39 classifier writes. Beats between lines add
+cycles while the beats among those pixels add at most 41 cycles, for
+example 20 writes to classifier registers. Beats between lines add
 nothing. Records and responses are held back only by ``tile_ready``
 and ``cls_ready``.

@@ -88,30 +88,8 @@ edge. The flip-flop on the pin then drives nothing else, and no path
 from a port reaches a register outside the west strip. Logic that
 acts on a waiting beat before its acceptance (refetch requests, the
 markers ahead of a strip start or a restarted line) also reads the beat
-register, one cycle after the beat is first presented.
-
-Classifier writes run at up to one a cycle. When a write to 0x0010 to
-0x008F goes on (its edge 0), ``pix_ready`` is set for the next cycle
-without a decision, and a third flip-flop beside it, ``spec_ready``,
-records that. A beat taken in such a cycle goes into the beat register
-as a held beat (flag ``held``), and the ingress decides on it in the
-same cycle from the pins, as it decides on any presented beat. If the
-decision is yes, the held beat goes on at the next edge, and if it is
-itself a classifier write, ``pix_ready`` and ``spec_ready`` are set
-again, so the next beat is taken while it goes on. If the decision is
-no, the held beat stays, ``pix_ready`` stays low and the ingress
-decides again in each cycle, now from the beat register, until it can
-go on. The go-on strobe, the decision flags and everything that acts on
-a waiting beat are the same for a held beat as for a presented one. A
-classifier write changes nothing that a decision reads except the wait
-of reads (which it lengthens), so the beat decided while one goes on
-sees every setting it needs. Only a held beat is ever decided from the
-beat register, so the multiplexer in front of the decision selects by
-flip-flops alone. ``held`` and ``spec_ready`` keep the ingress busy so
-that the calibration branch stays awake for a held beat. A held pixel
-goes on one edge after its acceptance, so the edges below count from
-the edge at which a beat goes on, which is its acceptance for every
-beat that is not held.
+register, one cycle after the beat is first presented. Acceptance,
+latency and throughput are unchanged.
 
 One more register sees ``pix_valid``: the root enable of the
 calibration branch, beside the clock entry at the west edge. A beat
@@ -625,15 +603,10 @@ periods plus 23 cycles from the acceptance of ``(r, c)``. A beat that
 the source places among the three pixels after ``(r+3, c)`` delays
 ``(r+3, c+3)`` by its own cost, which the interface document lists
 under Latency and throughput: two cycles for a write that takes two
-cycles, ``n + 1`` for a run of ``n`` classifier writes (the first
-decided at the port, the rest taken while the one before goes on, and
-the pixel behind the run held for one edge), more for a read or a
-write with an interlock. A pixel held behind a classifier write goes on
-one edge after its acceptance, so its own codes leave one cycle later
-after its acceptance: the unfiltered code at edge 15, within the bound
-of 16. The cleaned latency stays within three line periods plus 64
-cycles while those beats cost at most 40 cycles together, for example a
-run of 39 classifier writes. Beats between lines add nothing, because the
+cycles, more for a read or a write with an interlock. The cleaned
+latency stays within three line periods plus 64 cycles while those
+beats cost at most 41 cycles together, for example 20 writes to
+classifier registers. Beats between lines add nothing, because the
 codes of the row above that wait for a line start wait only for pixels
 of that line. A longer run of beats inside a line is bound by the
 input, not by the block: the code still leaves 17 cycles after the

@@ -83,68 +83,15 @@ workload, window and idle runs also print ``FIGURE traffic_start_ns``
 and ``FIGURE traffic_end_ns`` around their steady traffic, for the
 power figures.
 
-Handshake checks
-~~~~~~~~~~~~~~~~
-
-The testbench samples the outputs at every falling edge of ``clk``.
-Besides the content of every output beat, it checks that the handshake
-outputs are never unknown and are low in reset, that a stalled class or
-tile beat holds, and that ``pix_ready`` is low in the cycle after an
-accepted beat. The last rule has one exception. After a classifier
-write (kind 1, address 0x0010 to 0x008F) the block may take the next
-beat at the next edge and hold it inside. Every run ends by printing how
-many beats were taken that way (``took N beats in the cycle after a
-classifier write``).
-
-To see the check fail, copy ``rtl/`` to a build folder, replace both
-``line_address`` terms of ``grant_next`` in the copy's ``ingress.sv`` by
-``1'b1`` so that every accepted write opens the port, and run ``make
-BUILD=COPY RTL_FILES="$(echo COPY/rtl/*.sv)" sim-idle``. The run stops at
-its WIN_START write with ``FAIL at cycle 23 (199.985 ns): pix_ready high
-in the cycle after an accepted beat (0001000001000004)``.
-
-While ``cls_ready`` and ``tile_ready`` stay high, the testbench also
-bounds the wait of a kept pixel for ``pix_ready``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - pixel
-     - taken within this many edges
-     - of
-   * - one that continues its line behind a kept pixel
-     - 2
-     - the edge at which that pixel went on
-   * - the first after a commit or a window write
-     - 11
-     - the edge at which the write went on
-   * - the first after a reset
-     - 11
-     - the edge at which the block left reset
-
-A pixel presented later must be taken in the cycle after it is
-presented. A start of line is checked only after a commit, a window
-write or a reset, and only when a drain has emptied the back end,
-because it may wait for the morphology. A beat goes on at the edge that
-accepts it, unless it is held behind a classifier write. A held pixel
-that continues its line goes on one edge after its acceptance, so the
-next pixel may follow it by three edges. Any other held beat, a held
-pixel that starts a line or strip, or one whose words are fetched
-again, can wait inside the block for a number of edges that the ports
-do not show, and the wait of the pixel behind it is not checked. Every
-run prints the number of waits that it checked.
-
 Latency figures
 ~~~~~~~~~~~~~~~
 
 The class latency of a pixel is the number of ``clk`` edges from the
 edge that accepted its beat to the edge that transferred the class beat
-with its unfiltered code. A pixel held behind a classifier write goes
-on one edge after its acceptance, so its class latency can be 15. The
-clean latency is counted the same way to the beat with its cleaned
-code. Three line periods are the edges from the acceptance of the
-pixel to the acceptance of the kept pixel three rows below it in the
-same column. Where there is no such pixel (the
+with its unfiltered code. The clean latency is counted the same way to
+the beat with its cleaned code. Three line periods are the edges from
+the acceptance of the pixel to the acceptance of the kept pixel three
+rows below it in the same column. Where there is no such pixel (the
 last three rows of a strip, or a padding pixel below), three times the
 run's nominal line period from ``exp_meta.hex`` is used instead, and
 where that is 0 the figure leaves the pixel out. The excess is the clean
@@ -278,8 +225,7 @@ switches without a glitch. It then runs ``scan_clk`` at 50 ns with
    a ``RESET`` and a beat of the same kind just before the
    ``TEST_RESET``. The bypass releases the block at once, so both waits
    start from the same state, and a lag in the bypass of
-   ``rst_early_n`` shows as a different count. In the next cycle
-   ``pix_ready`` must be low, unless the beat is a classifier write.
+   ``rst_early_n`` shows as a different count.
 #. Four more edges pass with the outputs low, so that the synchronizer
    sees ``rst_n`` high again, and ``test_mode`` falls at the next
    falling edge of ``clk``.

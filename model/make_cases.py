@@ -24,8 +24,6 @@ END = 0xFF
 
 # Cycle estimate
 BEAT_CYCLES = 2
-CLASSIFIER_WRITE_CYCLES = 1
-CLASSIFIER_WRITES = range(0x0010, 0x0090)
 COMMIT_CYCLES = 6
 COMMIT_LIMIT_CYCLES = 10
 WINDOW_WRITE_CYCLES = 10
@@ -121,11 +119,7 @@ class Run:
         self.accepted = self.now = cycle
         self.ready = cycle + BEAT_CYCLES
         if kind == stowe.KIND_WRITE:
-            # The port opens again in the next cycle, and the beat taken
-            # then waits inside the block as it would have at the port.
-            if address in CLASSIFIER_WRITES:
-                self.ready = cycle + CLASSIFIER_WRITE_CYCLES
-            elif address == stowe.COEF_COMMIT:
+            if address == stowe.COEF_COMMIT:
                 self.ready = cycle + COMMIT_CYCLES
                 self.commits += 1
             elif address in (stowe.WIN_START, stowe.WIN_WIDTH):

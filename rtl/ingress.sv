@@ -82,10 +82,7 @@ module ingress #(
     return address[15:8] == 8'd0 && address[7:4] != 4'd0 && (!address[7] || address[6:4] == 3'd0);
   endfunction
 
-  // Beat being decided
-  logic        decide_held;
-  logic        decide_valid;
-  logic [53:0] decide_data;
+  // Presented beat
   logic        port_pixel;
   logic        port_write;
   logic        port_read;
@@ -96,8 +93,6 @@ module ingress #(
 
   // Beat register
   logic        beat_valid;
-  logic        held;
-  logic        spec_take;
   logic [53:0] beat_data;
   logic        beat_pixel;
   logic        tag_sol;
@@ -180,8 +175,6 @@ module ingress #(
   logic        read_ok;
   logic        beat_ok;
   logic        ready_next;
-  logic        port_next;
-  logic        grant_next;
   logic        strip_marker;
   logic        line_marker_due;
   logic        clear_counters;
@@ -207,22 +200,14 @@ module ingress #(
   logic        gclk_refetch;
   logic        gclk_response;
 
-  // Pick the beat to decide
-  // A held beat is decided from the register until it goes on. Every
-  // other decision is on the beat at the pins, including one taken in
-  // this cycle without a decision.
-  assign decide_held = held && !accept;
-  assign decide_valid = decide_held || pix_valid;
-  assign decide_data = decide_held ? beat_data : pix_data;
-
-  // Decode the beat being decided
-  assign port_pixel = decide_data[49:48] == 2'd0;
-  assign port_write = decide_data[49:48] == 2'd1;
-  assign port_read = decide_data[49:48] == 2'd2;
-  assign port_sol = decide_data[50];
-  assign port_sos = decide_data[52];
-  assign port_address = decide_data[15:0];
-  assign port_bit0 = decide_data[16];
+  // Decode the presented beat
+  assign port_pixel = pix_data[49:48] == 2'd0;
+  assign port_write = pix_data[49:48] == 2'd1;
+  assign port_read = pix_data[49:48] == 2'd2;
+  assign port_sol = pix_data[50];
+  assign port_sos = pix_data[52];
+  assign port_address = pix_data[15:0];
+  assign port_bit0 = pix_data[16];
 
   // Decode the beat register
   assign beat_pixel = beat_data[49:48] == 2'd0;
@@ -324,18 +309,7 @@ module ingress #(
     end
   end
 
-  // A beat presented while the register's beat goes on is decided in the
-  // next cycle, once that beat has acted. A beat taken now is decided at
-  // once, because only a classifier write can be going on beside it.
-  assign ready_next = decide_valid && (!accept || spec_take) && quiet && beat_ok;
-
-  // Open the port for a decided beat, or behind a classifier write
-  // The port opens without a decision after a classifier write goes on
-  // with the register left empty, or when the classifier write taken now
-  // will go on at the next edge.
-  assign port_next = (ready_next && !spec_take && !decide_held) || grant_next;
-  assign grant_next = (accept && ready_write && line_address(beat_address[15:4]) && !spec_take)
-                   || (spec_take && port_write && line_address(port_address[15:4]) && ready_next);
+  assign ready_next = pix_valid && !accept && quiet && beat_ok;
 
   // Register the decision beside the pins
   beat_port u_port (
@@ -347,8 +321,6 @@ module ingress #(
     .pix_data           (pix_data),
     .pix_ready          (pix_ready),
     .ready_next         (ready_next),
-    .port_next          (port_next),
-    .grant_next         (grant_next),
     .next_kept          (port_kept),
     .next_discard       (port_pixel && !port_kept),
     .next_starts_strip  (port_starts_strip),
@@ -356,8 +328,6 @@ module ingress #(
     .next_read          (port_read),
     .beat_ready         (beat_ready),
     .beat_valid         (beat_valid),
-    .held               (held),
-    .spec_take          (spec_take),
     .beat_data          (beat_data),
     .ready_kept         (ready_kept),
     .ready_discard      (ready_discard),
@@ -707,7 +677,7 @@ module ingress #(
 
   // Report idle and wake requests
   assign front_idle = tokens_clear && !strip_open && !response_pending && !marker_pending && !memory_busy;
-  assign busy = s0_valid || beat_ready || held || hold != 2'd0 || cfg_we || marker_pending || refetch;
+  assign busy = s0_valid || beat_ready || hold != 2'd0 || cfg_we || marker_pending || refetch;
   assign wake_cls = |flight_valid[10:1];
   assign wake_back = |flight_valid[12:8] || cfg_re || resp_valid || (beat_ready && ready_starts_strip) || strip_start;
 

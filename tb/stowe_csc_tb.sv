@@ -161,13 +161,6 @@ module stowe_csc_tb;
   bit idle_since_drain;
   int waits_checked;
 
-  // beats taken behind classifier writes
-  int classifier_edge;
-  int go_on_edge;
-  bit go_on_known;
-  bit words_pending;
-  int behind_classifier;
-
   // output pointers and counts
   int unf_pointer;
   int clean_pointer;
@@ -200,14 +193,6 @@ module stowe_csc_tb;
     return (a > b) ? a : b;
   endfunction
 
-  function automatic bit classifier_write(input logic [63:0] word);
-    return word[49:48] == 2'd1 && word[15:0] >= 16'h0010 && word[15:0] <= 16'h008F;
-  endfunction
-
-  function automatic bit refetch_write(input logic [63:0] word);
-    return word[49:48] == 2'd1 && (word[15:0] == 16'h0103 || word[15:0] == 16'h0004 || word[15:0] == 16'h0005);
-  endfunction
-
   function automatic logic [31:0] next_random(input logic [31:0] value);
     value = value ^ (value << 13);
     value = value ^ (value >> 17);
@@ -221,10 +206,6 @@ module stowe_csc_tb;
     return (value == 0) ? 32'h1 : value;
   endfunction
 
-  task automatic report_behind_classifier();
-    $display("took %0d beats in the cycle after a classifier write", behind_classifier);
-  endtask
-
   task automatic fail(input string reason);
     if (failed) return;
     failed = 1'b1;
@@ -232,7 +213,6 @@ module stowe_csc_tb;
     $display("FAIL at cycle %0d (%0.3f ns): %s", edge_count, $realtime, reason);
     $display("matched %0d unfiltered, %0d cleaned, %0d tile records, %0d responses; command %0d of %0d",
              unf_matched, clean_matched, tile_matched, resp_matched, command_index, stim_length);
-    report_behind_classifier();
     $display("BENCH FAIL");
     $error("%s", reason);
     $finish;
@@ -517,25 +497,20 @@ module stowe_csc_tb;
   // commit, a window write or a reset, pix_ready may stay low for ten cycles
   // while the words are fetched again. A start of line is left out unless a
   // drain has emptied the back end, because it may wait for the morphology.
-  // Waits count from the edge at which the previous beat went on, which is
-  // one edge after its acceptance for a pixel held behind a classifier write.
-  // Leave the wait unchecked where that edge cannot be seen from the ports.
   task automatic check_wait(input int transfer_edge);
+    bit refetch_write;
     int limit_edge;
     string after;
     if (!ready_always_high) return;
     if (beat_word[49:48] != 2'd0 || beat_pixel == NO_PIXEL) return;
 
-    if (after_reset && (!beat_word[50] || idle_since_drain)) begin
-      limit_edge = leave_edge + REFETCH_WAIT_LIMIT + 1;
-      after = "leaving reset";
-    end else if (!go_on_known) begin
-      return;
-    end else if (refetch_write(previous_word) && (!beat_word[50] || idle_since_drain)) begin
-      limit_edge = go_on_edge + REFETCH_WAIT_LIMIT + 1;
-      after = "a commit or window write";
+    refetch_write = previous_word[49:48] == 2'd1 && (previous_word[15:0] == 16'h0103
+                    || previous_word[15:0] == 16'h0004 || previous_word[15:0] == 16'h0005);
+    if ((refetch_write || after_reset) && (!beat_word[50] || idle_since_drain)) begin
+      limit_edge = (after_reset ? leave_edge : last_accept_edge) + REFETCH_WAIT_LIMIT + 1;
+      after = after_reset ? "leaving reset" : "a commit or window write";
     end else if (!beat_word[50] && previous_kept) begin
-      limit_edge = go_on_edge + PIXEL_CYCLES;
+      limit_edge = last_accept_edge + PIXEL_CYCLES;
       after = "the previous pixel of its line";
     end else begin
       return;
@@ -548,22 +523,8 @@ module stowe_csc_tb;
   endtask
 
   task automatic accept_beat(input int transfer_edge);
-    bit held;
-    bit kept;
     check_wait(transfer_edge);
     if (failed) return;
-
-    // Track where the beat goes on. A held pixel goes on at the next edge
-    // unless it starts a line or strip or its words are fetched again, and
-    // then it may wait inside the block for an unseen number of edges.
-    held = transfer_edge == classifier_edge + 1;
-    kept = beat_word[49:48] == 2'd0 && beat_pixel != NO_PIXEL;
-    if (held) behind_classifier++;
-    go_on_edge = held ? transfer_edge + 1 : transfer_edge;
-    go_on_known = !held || (kept && !beat_word[50] && !beat_word[52] && !words_pending);
-    if (classifier_write(beat_word)) classifier_edge = transfer_edge;
-    if (kept) words_pending = 1'b0;
-    if (refetch_write(beat_word)) words_pending = 1'b1;
 
     // measure a beat that waited through the release
     if (after_reset && beat_earliest <= leave_edge) begin
@@ -572,7 +533,7 @@ module stowe_csc_tb;
       $display("cycle %0d: first beat after reset taken %0d edges after the block left reset",
                transfer_edge, reset_wait_edges);
     end
-    previous_kept = kept;
+    previous_kept = beat_word[49:48] == 2'd0 && beat_pixel != NO_PIXEL;
     previous_word = beat_word;
     if (previous_kept) idle_since_drain = 1'b0;
     after_reset = 1'b0;
@@ -634,7 +595,6 @@ module stowe_csc_tb;
       end
     end
     $display("checked the pix_ready wait of %0d pixels", waits_checked);
-    report_behind_classifier();
     if (!ready_always_high) return;
     if (class_samples > 0)
       $display("FIGURE class_latency_cycles %0d", class_latency_max);
@@ -720,7 +680,7 @@ module stowe_csc_tb;
     scan_cycle(SCAN_HALF_NS);
     edges++;
     pix_valid = 1'b0;
-    if (pix_ready !== 1'b0 && !(pix_ready === 1'b1 && classifier_write(beat_word))) begin
+    if (pix_ready !== 1'b0) begin
       fail("pix_ready high in the cycle after a beat taken in test mode");
       return;
     end
@@ -755,10 +715,6 @@ module stowe_csc_tb;
     $display("cycle %0d: back to functional mode", edge_count);
     last_accept_edge = next_edge - 1;
     accepted_edge = -1;
-    classifier_edge = -(1 << 30);
-    go_on_edge = next_edge - 1;
-    go_on_known = 1'b1;
-    words_pending = 1'b1;
     previous_kept = 1'b0;
     previous_word = beat_word;
     after_reset = 1'b0;
@@ -884,8 +840,6 @@ module stowe_csc_tb;
             after_reset = 1'b1;
             previous_kept = 1'b0;
             previous_word = '0;
-            classifier_edge = -(1 << 30);
-            words_pending = 1'b1;
             if (reset_by_command) command_index++;
             engine = STATE_FETCH;
           end else begin
@@ -991,8 +945,8 @@ module stowe_csc_tb;
           return;
         end
       end
-      if (accepted_edge == edge_count && classifier_edge != edge_count && pix_ready) begin
-        fail($sformatf("pix_ready high in the cycle after an accepted beat (%016h)", previous_word));
+      if (accepted_edge == edge_count && pix_ready) begin
+        fail("pix_ready high in the cycle after an accepted beat");
         return;
       end
       if (engine == STATE_TAIL && (cls_valid || tile_valid)) begin
@@ -1126,11 +1080,6 @@ module stowe_csc_tb;
     leave_edge = 0;
     idle_since_drain = 1'b1;
     waits_checked = 0;
-    classifier_edge = -(1 << 30);
-    go_on_edge = -(1 << 30);
-    go_on_known = 1'b1;
-    words_pending = 1'b1;
-    behind_classifier = 0;
     unf_pointer = 0;
     clean_pointer = 0;
     tile_pointer = 0;
