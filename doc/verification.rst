@@ -63,7 +63,9 @@ sign-off allows twelve runs, and all twelve are used.
        with no line
    * - ``strips``
      - several strips with setting changes between and inside them, the
-       CONTROL end of strip, strips of one to three lines
+       CONTROL end of strip, strips of one to three lines, and a strip
+       start, a line start and a line behind a commit, each right behind
+       classifier writes
    * - ``classifier``
      - unity coefficients with a single error at every bit of both banks,
        search trees that bin each tree feature into the 32 leaves at every

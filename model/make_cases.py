@@ -1024,6 +1024,21 @@ def strips(hidden_units):
     run.strip(1, 64)
     run.strip(2, 64)
     run.read(stowe.FRAME_ERRORS)
+
+    # Start a strip, a line and a refetched line right behind classifier writes
+    # Each write repeats the value held, so only the timing changes. These
+    # pixels wait at the port, and their class latency must stay in bound.
+    def repeat_writes():
+        for address in (stowe.ND_TEST, stowe.TREE_LEAF):
+            run.write(address, run.model.values[address])
+
+    repeat_writes()
+    run.line(64, sos=True)
+    repeat_writes()
+    run.line(64)
+    run.load([0], banks=(0,))
+    repeat_writes()
+    run.line(64, eos=True)
     return run
 
 
