@@ -407,3 +407,44 @@ from run 08 on record the figures before and after.
        in the idle and window power runs and fails on a gate that opens
        without work for its unit.
      - ``make gate-activity``, ``make gate-activity-fails``
+
+Findings after release 1.0
+--------------------------
+
+A third attempt at the cleaned latency of ``test=classifier`` let runs
+of classifier writes be accepted at one a cycle. It was reviewed against
+the requirements, with concrete cases, while its RTL was written, and
+was withdrawn on the first finding below. The cases that the review
+proposed found the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``pix_ready`` raised behind a classifier write before the
+       next beat is seen, a pixel that has to wait (a strip start, a
+       restarted line, a line after a short one, a refetch, a full
+       morphology queue) waits after its acceptance. A strip start
+       behind two classifier writes left its unfiltered code 235 cycles
+       after acceptance, against 16.
+     - blocking
+     - The change is withdrawn, so every beat is still decided at the
+       port before it is accepted. The cleaned latency of
+       ``test=classifier`` stays open (see ``signoff/pending``).
+     - ``test=strips`` (strip start, line start and refetched line,
+       each right behind classifier writes); run 12
+   * - R2
+     - A commit followed by classifier writes and a line: no refetch
+       went out while a write was on the configuration bus, so the
+       second pixel of the line waited four edges beyond the
+       interface's rule.
+     - minor
+     - Only writes that access a bank or invalidate the slots hold the
+       read-ahead's queued reads back.
+     - ``test=strips``; run 12

@@ -297,6 +297,12 @@ the interlock that every write used to have: such a write is accepted
 only while the read-ahead is idle (``config_busy`` low), ``pix_ready``
 stays low for the next three cycles, and after that the read-ahead's
 busy state holds pixels until its refetch or read-back is done. The
+read-ahead's queued reads go out in cycles in which no beat can go on
+and no bank was accessed in the cycle before. Of the writes on the
+configuration bus, only COEF_COMMIT, COEF_READ_ADDR, WIN_START and
+WIN_WIDTH hold them back, because they access a bank or invalidate the
+slots, so a refetch goes on under a run of other writes and the pixels
+behind the run find their words read. The
 staging registers COEF_STAGE_LOW, COEF_STAGE_HIGH and COEF_RAW are read
 only by a later commit, and CLOUD_CLASSES and DROP_THRESHOLD only at a
 strip start, both at least two edges after the write lands, so these

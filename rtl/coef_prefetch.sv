@@ -231,8 +231,10 @@ module coef_prefetch (
   // Arbitrate the bank requests
   // Queued reads go out only while no beat can be accepted and the
   // previous cycle had no request, so no macro sees two accesses in a row.
+  // Of the writes, only those that access a bank or invalidate the slots
+  // hold them back, so that refetches go on under a run of other writes.
   assign beat_hold = bist_busy || |bist_history || readback_pending;
-  assign issue_allowed = !beat_ready && !request_previous && !beat_hold && !refetch && !cfg_we;
+  assign issue_allowed = !beat_ready && !request_previous && !beat_hold && !refetch && !invalidate && !readback;
   assign sequencer_request = issue_allowed && |slot_queued;
   assign issue_slot = slot_queued[head] ? head : ~head;
 
