@@ -514,8 +514,9 @@ COEF_READ_LOW and COEF_READ_HIGH hold the word.
 
 A read returns the registers as they are after every earlier beat has
 taken effect. It is accepted no earlier than ten cycles after a write
-to ND_TEST to OUTPUT_BIAS, and only once the response of the previous
-read has left. A read of ECC_CORRECTED, ECC_DOUBLE or FRAME_ERRORS
+to an address from 0x0010 to 0x008F (ND_TEST to OUTPUT_BIAS and the
+unlisted addresses among them), and only once the response of the
+previous read has left. A read of ECC_CORRECTED, ECC_DOUBLE or FRAME_ERRORS
 counts every pixel accepted before it.
 
 WIN_START, WIN_WIDTH, CLOUD_CLASSES and DROP_THRESHOLD read back at
