@@ -526,6 +526,11 @@ Synthesis of the current RTL at six hidden units gives:
      - 7,749
      - 685,153
      - 99.64%
+   * - with refetches under writes (current)
+     - 37,905
+     - 7,749
+     - 672,897
+     - 99.64%
 
 Of the 377 new flip-flops, 316 are the write line (five stages of 41
 bits, three of 33 and one of 12) and 61 are in the ingress: the beat
@@ -533,7 +538,10 @@ register and its valid bit, the copy of ``pix_ready``, the four-bit
 wait of reads behind classifier writes and ``cfg_line``. The line takes
 331 cells and 15,834 um2, and the ingress grows by 377 cells and
 5,605 um2. The other 1,681 cells and 11,487 um2 come from other units
-that synthesis sizes differently for the changed paths.
+that synthesis sizes differently for the changed paths. The change to
+the read-ahead's arbitration that followed (refetches go on under writes
+that leave the banks alone) gave most of them back: synthesis found
+more time on the read-ahead's paths and sized them down.
 
 Outline
 ~~~~~~~
@@ -549,12 +557,12 @@ long, which leaves a west strip of 203 um and an east strip of 361 um,
 and the central band is 417 um high between the inner rows.
 
 The floorplan now takes this outline as fixed figures and reports the
-utilization that results. The current netlist has 797,824 um2 of cells
+utilization that results. The current netlist has 785,575 um2 of cells
 at scan size in 1,371,463 um2 of free area, a starting utilization of
-58.2% against the 56% of the rule. The 2,400 extra cells are the beat
+57.3% against the 56% of the rule. The extra cells are the beat
 register, the write line and synthesis of the changed units (see finding W6
-of the design review). They place at 61.9% and route
-with no overflow, so the outline stays frozen and the 58.2% is listed
+of the design review). They place at 60.8% and route
+with no overflow, so the outline stays frozen and the 57.3% is listed
 as a deviation.
 
 The placement of the release layout is shown below, each cell coloured

@@ -118,3 +118,21 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,221,878
+   * - :doc:`12 <12_write_runs>`
+     - c051713
+     - GDS, sign-off timing
+     - 0.423
+     - 0
+     - 0.082
+     - none
+     - 0
+     -
+   * - :doc:`13 <13_signoff>`
+     - 02950b7
+     - GDS, whole sign-off and own checks
+     - 0.514
+     - 0
+     - 0.054
+     - none
+     - 0, 0
+     - 2,220,027
