@@ -16,7 +16,11 @@ and clocks checks, unless another source is named. The release layout
 of run 10 (commit 3db2183, the same flow and RTL rebuilt from a clean
 checkout) gives the same figures, and its whole sign-off passes every
 check but the cleaned-latency goal that the README lists. The manifest of
-each package names the layout that it was built from.
+each package names the layout that it was built from. Commit 02950b7
+changes the read-ahead's arbitration and rebuilds the layout (run 13),
+but its views are not delivered yet, because its slow model of the
+func mode misses the 10 ps agreement with the flat block on one port
+(see Open points), so this guide and the package describe release 1.0.
 
 The hand-off package
 --------------------
@@ -520,3 +524,14 @@ the fast corner. Its one open item is the cleaned-latency goal of
 ``test=classifier``, which that run's register beats between the
 pixels a code depends on cause (see the README). The starting
 utilization of the frozen outline is 58.2% against the 56% target.
+
+Release 1.0 holds one fault found later (R2 in the design review).
+After a COEF_COMMIT followed by classifier writes, the second pixel of
+the next line waits four cycles longer than the interface document
+allows. The wait comes before acceptance, so it costs input time in
+that sequence only and changes no output. Commit 02950b7 fixes it and
+passes the same sign-off (run 13), but ``make handoff`` stops there at
+the model comparison: the slow func model is 11.2 ps pessimistic on the
+setup margin of ``pix_data[0]``, against the 10 ps allowed, where a
+weak gate in the pixel port drives a slow edge. Its package follows
+once that comparison passes.

@@ -642,8 +642,8 @@ of the coefficient macros and the same straps reach them.
 
 The specification allows 2% per rail at 1.25 times full-load power,
 which the sign-off holds as 1.6% at full load. The release layout drops
-7.0 mV on VDD and on VSS at 33.2 mW, 0.58% of 1.2 V, or 0.73% at 1.25
-times full load, so the grid leaves a wide margin and the
+6.9 mV on VDD and 7.3 mV on VSS at 33.3 mW, 0.58% and 0.61% of 1.2 V,
+or 0.72% and 0.76% at 1.25 times full load, so the grid leaves a wide margin and the
 Metal5 straps over the macros need not be denser.
 
 Power modes

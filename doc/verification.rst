@@ -336,7 +336,7 @@ gate-activity-fails`` copies both runs, gives the first calibration
 stage gate of the idle run and the low staging gate and a write-line
 gate of the window run the activity of ``clk``, stops a pixel-port
 gate, and must see the script fail on each. On the release layout
-(run 10) no gate of 312 opens in the idle run, and in the window run
+(run 13) no gate of 312 opens in the idle run, and in the window run
 the 16 memory-test, 5 staging and 102 configuration gates stay shut
 over 95,234 cycles while the pixel-port gates open 12,288 and 24,576
 times.

@@ -136,3 +136,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,220,027
+   * - :doc:`14 <14_release_candidate>`
+     - f22c7a7
+     - release sign-off, hand-off stopped at the models
+     - 0.514
+     - 0
+     - 0.054
+     - none
+     - 0, 0
+     - 2,220,027
