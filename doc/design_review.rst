@@ -447,4 +447,4 @@ proposed found the second.
      - minor
      - Only writes that access a bank or invalidate the slots hold the
        read-ahead's queued reads back.
-     - ``test=strips``; run 12
+     - ``test=strips``; runs 12 and 13
