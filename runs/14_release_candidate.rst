@@ -34,6 +34,13 @@ port's decision logic, where one ``sg13g2_nand3_1`` drives 64 fF with a
 0.89 ns slew at the slow corner. That path has 1.56 ns of slack, so no
 repair touched it, and the model's tables are least exact on such an
 edge. The bound was left at 10 ps, and the package of this layout was
-not delivered. A fix belongs in the layout (a limit on the transition
-of the port logic, so that repair sizes that gate), with a new run of
-the whole sign-off, and stands in ``signoff/pending``.
+not delivered.
+
+Two layouts with a transition limit on every net of the functional
+constraints, so that repair would size that gate, were tried and
+dropped (not committed). At 0.5 ns the routed ECO stopped when it took
+an SRAM output over the limit for an input to be buffered. At 0.75 ns
+the flow finished, but its repairs left an SRAM data output driving
+313 fF against 64 and the setup slack at -30.7 ns. A limit that only
+the pixel port's logic sees is the next step, with a new run of the
+whole sign-off; the miss stands in ``signoff/pending``.
