@@ -91,6 +91,14 @@ markers ahead of a strip start or a restarted line) also reads the beat
 register, one cycle after the beat is first presented. Acceptance,
 latency and throughput are unchanged.
 
+The decode logic in front of the port registers spans the strip, so a
+weak gate can end up driving a long wire. The placement puts a buffer
+beside every driver in the input ports' logic whose net switches slower
+than 0.3 ns at the slow corner. Such a net is timed with a shielded
+load, which the block's timing model does not reproduce. One of them, a
+three-input NAND driving 280 um of wire in the pixel decode, left the
+model of the slow corner 11 ps pessimistic against the flat block.
+
 One more register sees ``pix_valid``: the root enable of the
 calibration branch, beside the clock entry at the west edge. A beat
 presented to an idle block can be accepted two edges later, and its

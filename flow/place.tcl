@@ -77,6 +77,40 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# Buffer the slow nets of the input ports' logic
+# The logic between the input pins and the port registers spans the
+# strip, so a weak gate can end up driving a long wire. Each such net gets
+# a buffer beside its driver, which takes the whole load.
+estimate_parasitics -placement
+set drivers {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] in {scan_en test_mode rst_n}} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -flat] {
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      lappend drivers [get_full_name $pin]
+    }
+  }
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set buffered 0
+foreach name [lsort -unique $drivers] {
+  set pin [get_pins $name]
+  if {[get_property $pin slew_max] <= $::port_net_slew} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  lassign [$inst getLocation] x y
+  set x [expr {($x + [[$inst getMaster] getWidth]) / double($dbu)}]
+  insert_buffer -buffer_cell $::port_net_buffer -load_pins $loads -location [list $x [expr {$y / double($dbu)}]] \
+    -buffer_name port_buffer -net_name port_net
+  incr buffered
+}
+puts "place: $buffered nets of the input ports' logic buffered above $::port_net_slew ns"
 detailed_placement
 check_placement -verbose
 

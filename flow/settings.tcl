@@ -51,6 +51,12 @@ set ::clock_entry_gap_um 4.8
 # Placement
 set ::place_density 0.62
 set ::placement_seed 1
+# Slew above which a net of the input ports' logic gets a buffer at its
+# driver, at the slow corner as placed. A weak cell on a long wire there
+# is timed with a shielded load, which the block's timing model does not
+# reproduce (an 11 ps error on one pixel input, run 14).
+set ::port_net_slew 0.3
+set ::port_net_buffer sg13g2_buf_4
 
 # Clock tree
 set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
