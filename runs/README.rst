@@ -145,3 +145,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,220,027
+   * - :doc:`15 <15_port_nets>`
+     - e2d59d0
+     - GDS, whole sign-off and own checks
+     - 0.112
+     - 0
+     - 0.092
+     - none
+     - 0, 0
+     - 2,229,413
