@@ -411,11 +411,12 @@ from run 08 on record the figures before and after.
 Findings after release 1.0
 --------------------------
 
-A third attempt at the cleaned latency of ``test=classifier`` let runs
+A second attempt at the cost of the register beats in the cleaned latency of ``test=classifier`` let runs
 of classifier writes be accepted at one a cycle. It was reviewed against
 the requirements, with concrete cases, while its RTL was written, and
 was withdrawn on the first finding below. The cases that the review
-proposed found the second.
+proposed found the second. The third came from the hand-off's
+comparison of the timing models with the flat block.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +449,13 @@ proposed found the second.
      - Only writes that access a bank or invalidate the slots hold the
        read-ahead's queued reads back.
      - ``test=strips``; runs 12 and 13
+   * - R3
+     - The timing model of func at the slow corner was 11.2 ps
+       pessimistic against the flat block on the setup margin of
+       ``pix_data[0]``, over the 10 ps allowed. A three-input NAND in
+       the pixel decode drove 280 um of wire with a 0.89 ns slew, and
+       the model does not reproduce such a shielded load.
+     - minor
+     - Placement buffers every net of the input ports' logic that is
+       slower than 0.3 ns at the slow corner.
+     - ``make handoff`` (model comparison, 3.3 ps); runs 15 and 16
