@@ -411,12 +411,13 @@ from run 08 on record the figures before and after.
 Findings after release 1.0
 --------------------------
 
-A second attempt at the cost of the register beats in the cleaned latency of ``test=classifier`` let runs
-of classifier writes be accepted at one a cycle. It was reviewed against
-the requirements, with concrete cases, while its RTL was written, and
-was withdrawn on the first finding below. The cases that the review
-proposed found the second. The third came from the hand-off's
-comparison of the timing models with the flat block.
+A second attempt at the cost of the register beats in the cleaned
+latency of ``test=classifier`` let runs of classifier writes be accepted
+at one a cycle. It was reviewed against the requirements, with concrete
+cases, while its RTL was written, and was withdrawn on the first finding
+below. The cases that the review proposed found the second. The third
+came from the hand-off's comparison of the timing models with the flat
+block.
 
 .. list-table::
    :header-rows: 1
