@@ -3,31 +3,27 @@ Stowe-CSC integration guide
 
 Stowe-CSC is delivered as one hard block, ``stowe_csc``, for the payload
 processor's die, which carries three of them. The block is flat, holds
-ten SRAMs and 50,819 placed cells (fill, decap and tap cells aside), and
+ten SRAMs and 50,377 placed cells (fill, decap and tap cells aside), and
 runs on one clock at 115 MHz. This guide gives what you need to place,
 supply, clock, time and test it in the chip. The ports and the
 behaviour behind them are described in the Stowe-CSC interface
 document.
 
-Every figure below comes from the layout of commit e9d6973 (run 09 in
-the layout runs), built with ``make final`` and measured on it by
-``make handoff`` and by the sign-off's parasitics, slack, electrical
-and clocks checks, unless another source is named. The release layout
-of run 10 (commit 3db2183, the same flow and RTL rebuilt from a clean
-checkout) gives the same figures, and its whole sign-off passes every
-check but the cleaned-latency goal that the README lists. The manifest of
-each package names the layout that it was built from. Commit 02950b7
-changes the read-ahead's arbitration and rebuilds the layout (run 13),
-but its views are not delivered yet, because its slow model of the
-func mode misses the 10 ps agreement with the flat block on one port
-(see Open points), so this guide and the package describe release 1.0.
+Every figure below comes from the layout of commit e2d59d0 (run 15 in
+the layout runs, ``make signoff`` from a clean checkout), built with
+``make final`` and measured on it by ``make handoff`` and by the
+sign-off's checks, unless another source is named. The package was
+built in a second clean checkout of the same commit, whose layout came
+out identical, byte for byte in its DEF. This is release 1.1, and it
+supersedes the package of release 1.0 (commit 3db2183). The manifest of
+each package names the layout that it was built from.
 
 The hand-off package
 --------------------
 
 Run ``make handoff`` to build the package from the final layout into
 ``build/handoff/``. It builds the layout first when the layout is out
-of date, so it also works from a clean checkout. That takes about 50
+of date, so it also works from a clean checkout. That takes about 45
 minutes on eight cores, most of it in the four power runs of the
 sign-off command. Set ``HANDOFF_FLOW`` to package a layout in another
 folder. ``make views`` builds the views alone, in about two minutes
@@ -78,11 +74,11 @@ The logic fills the band and the west and east strips.
 
 Some shapes of the block reach beyond its outline. The TopMetal1 straps
 end 0.63 um beyond the north and south edges and the edge rows' Metal1
-rails 0.22 um, and the N-well reaches 0.39 um beyond the north edge and
-0.27 um beyond the west and east edges. The abstract's obstructions
-reach 0.63 um beyond the outline for the same reason. Keep your own
-shapes on those layers at least the rule's spacing plus 0.63 um from
-the block's edges.
+rails 0.22 um, and the N-well reaches 0.39 um beyond the north edge,
+0.27 um beyond the west edge and 0.29 um beyond the east edge. The
+abstract's obstructions reach 0.63 um beyond the outline for the same
+reason. Keep your own shapes on those layers at least the rule's
+spacing plus 0.63 um from the block's edges.
 
 Pins
 ----
@@ -102,39 +98,48 @@ the central band. ``reports/pins.txt`` lists every pin with its centre.
    * - ``pix_data[63:0]``
      - west
      - 525.84 to 901.32
-   * - ``pix_ready``, ``pix_valid``
+   * - ``scan_in[7:3]``
      - west
-     - 564.90, 566.16
+     - 556.08 (bit 7) to 561.12 (bit 3)
    * - ``scan_en``
      - west
-     - 572.46
+     - 654.36
+   * - ``pix_valid``, ``pix_ready``
+     - west
+     - 655.62, 661.92
    * - ``rst_n``, ``test_mode``
      - west
-     - 656.88, 664.44
+     - 672.00, 678.30
    * - ``scan_clk``
      - west
-     - 677.04
+     - 685.86
    * - ``clk``
      - west
      - 709.80
-   * - ``scan_in[7:0]``
+   * - ``scan_in[2:0]``
      - west
-     - 874.86 (bit 7) to 883.68 (bit 0)
-   * - ``cls_data[31:0]``
+     - 848.40 (bit 2) to 854.70 (bit 0)
+   * - ``cls_data[31:16]``
      - east
-     - 525.84 to 564.90
-   * - ``cls_ready``, ``cls_valid``
-     - east
-     - 566.16, 567.42
+     - 525.84 to 544.74
    * - ``scan_out[7:0]``
      - east
-     - 568.68 to 585.06
+     - 636.72 to 650.58
+   * - ``tile_valid``, ``tile_ready``
+     - east
+     - 649.32, 651.84
+   * - ``cls_valid``, ``cls_ready``
+     - east
+     - 653.10, 654.36
    * - ``tile_data[63:0]``
      - east
-     - 572.46 to 776.58
-   * - ``tile_ready``, ``tile_valid``
+     - 740.04 to 882.42
+   * - ``cls_data[0]``
      - east
-     - 609.00, 610.26
+     - 746.34
+   * - ``cls_data[15:1]``
+     - east
+     - 883.68 to 901.32
 
 The pins of one group are not always in bit order, and the groups
 interleave where their ranges overlap. Take each pin's place from
@@ -200,13 +205,13 @@ its taps from ideal supplies, is given below. The specification allows
      - of 1.2 V
      - where (um)
    * - ``VDD``
-     - 8.77 mV
-     - 0.73%
-     - (1798.1, 117.3), east strip near the south edge
+     - 9.19 mV
+     - 0.77%
+     - (1797.6, 366.7), east strip beside the south SRAMs
    * - ``VSS``
-     - 8.78 mV
-     - 0.73%
-     - (1799.2, 90.5), east strip near the south edge
+     - 8.95 mV
+     - 0.75%
+     - (2125.9, 332.6), east strip at the east edge
 
 ``reports/ir_VDD.png`` and ``reports/ir_VSS.png`` map the drop of each
 rail at that power.
@@ -217,7 +222,7 @@ Clocks
 ``clk`` runs at 115 MHz (8.695 ns) and enters on the west edge at
 y = 709.80 um. Inside the edge it reaches the clock mux and the five
 root gates, which are placed fixed in a column beside the pin, and the
-tree is built below them. ``scan_clk`` enters 33 um below ``clk``,
+tree is built below them. ``scan_clk`` enters 24 um below ``clk``,
 reaches the same mux and is used only with ``test_mode`` high, at up to
 20 MHz (50 ns). Route both pins as clocks from your own tree.
 
@@ -238,47 +243,48 @@ registers.
      - SRAMs (ns)
    * - func (``clk``)
      - slow
-     - 2.691 to 3.442
-     - 0.752
-     - 2.915
-     - 1.604 to 1.873
+     - 2.373 to 3.403
+     - 1.031
+     - 2.631
+     - 1.580 to 2.026
    * - func (``clk``)
      - typ
-     - 1.724 to 2.280
-     - 0.556
-     - 1.865
-     - 1.034 to 1.268
+     - 1.506 to 2.306
+     - 0.800
+     - 1.698
+     - 1.014 to 1.401
    * - func (``clk``)
      - fast
-     - 1.169 to 1.602
-     - 0.432
-     - 1.270
-     - 0.708 to 0.898
+     - 1.028 to 1.651
+     - 0.623
+     - 1.160
+     - 0.686 to 1.007
    * - shift (``scan_clk``)
      - slow
-     - 2.603 to 3.355
-     - 0.752
-     - 2.827
-     - 1.516 to 1.785
+     - 2.286 to 3.316
+     - 1.031
+     - 2.544
+     - 1.493 to 1.939
    * - shift (``scan_clk``)
      - typ
-     - 1.664 to 2.220
-     - 0.556
-     - 1.806
-     - 0.974 to 1.208
+     - 1.450 to 2.249
+     - 0.799
+     - 1.642
+     - 0.957 to 1.344
    * - shift (``scan_clk``)
      - fast
-     - 1.129 to 1.562
-     - 0.433
-     - 1.230
-     - 0.668 to 0.858
+     - 0.989 to 1.612
+     - 0.623
+     - 1.121
+     - 0.647 to 0.968
 
 These figures come from the view sessions, which leave the driver of
 the clock pin to the chip. The sign-off times the block on its own
 extraction and with the SDC's ``sg13g2_buf_4`` on every input, the
-clock pins included, and finds mean arrivals of ``clk`` of 2.955, 1.891 and 1.285 ns at the three
-corners, 15 to 40 ps later. Its port registers are clocked within
-0.205 ns of that mean at the slow corner, against 0.5 ns allowed.
+clock pins included, and finds mean arrivals of ``clk`` of 2.670,
+1.724 and 1.175 ns at the three corners, 15 to 39 ps later. Its port
+registers are clocked within 0.195 ns of that mean at the slow corner,
+against 0.5 ns allowed.
 
 Port budgets
 ------------
@@ -357,9 +363,9 @@ the east edge, and no chain inverts.
 
    * - chains
      - flip-flops each
-   * - 0, 2, 3, 4, 7
+   * - 0, 2, 3, 5, 7
      - 969
-   * - 1, 5, 6
+   * - 1, 4, 6
      - 968
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``rst_n`` high,
@@ -400,23 +406,24 @@ load, because the pipeline stands still.
      - memory test
      - full load
    * - total power (mW)
-     - 22.49
-     - 33.23
+     - 22.43
+     - 33.78
    * - SRAMs (mW)
-     - 12.19
+     - 12.16
      - 0.21
    * - worst drop, ``VDD`` (mV)
-     - 1.87, 0.27 of full load's
-     - 7.01
+     - 2.30, 0.31 of full load's
+     - 7.36
    * - worst drop, ``VSS`` (mV)
-     - 1.92, 0.27 of full load's
-     - 7.02
+     - 2.35, 0.33 of full load's
+     - 7.16
 
 The test's worst drop lies beside the clock entry on the west edge,
-near y = 699 um and far from the taps. Its power comes from the first March C- pass of the bist run
-(25,800 to 110,900 ns), at the typical corner. The SRAMs then draw 58
-times their full-load power, but the cells draw about a third of
-theirs, so the test's total stays at 68% of full load.
+near y = 711 to 722 um and far from the taps. Its power comes from the
+first March C- pass of the bist run (25,800 to 110,900 ns), at the
+typical corner. The SRAMs then draw 59 times their full-load power, but
+the cells draw about a third of theirs, so the test's total stays at
+66% of full load.
 
 Power modes
 -----------
@@ -435,28 +442,28 @@ activity of each testbench run's steady traffic.
      - clock network (mW)
      - cells against full load
    * - full load (``workload``)
-     - 33.23
-     - 33.03
+     - 33.78
+     - 33.58
      - 0.21
-     - 10.56
+     - 10.43
      -
    * - idle
-     - 1.61
-     - 1.61
+     - 1.53
+     - 1.53
      - 0.003
-     - 1.46
-     - 4.9% (at most 15%)
+     - 1.38
+     - 4.5% (at most 15%)
    * - 512-pixel window
-     - 9.85
-     - 9.82
+     - 9.96
+     - 9.93
      - 0.03
-     - 3.81
-     - 29.7% (at most 45%)
+     - 3.72
+     - 29.6% (at most 45%)
    * - memory test
-     - 22.49
-     - 10.30
-     - 12.19
-     - 5.21
+     - 22.43
+     - 10.26
+     - 12.16
+     - 4.89
      -
 
 In idle every root gate is closed, and the clock network up to them is
@@ -477,7 +484,7 @@ How the views are built and checked
      - the GDS merge of the final layout with the kit's cell and SRAM
        layouts
      - every cell below the top has shapes (but 12 of the SRAMs'
-       frame cells, which are empty in the kit too), 262 cells equal
+       frame cells, which are empty in the kit too), 261 cells equal
        the kit's own shape for shape, ten SRAMs and every cell of the
        DEF placed, nothing on TopMetal2 (``make check-gds``)
    * - abstract
@@ -493,7 +500,7 @@ How the views are built and checked
        timed on the flat block and again on the model in a top that
        holds only the abstract and the model, with the same SDC and
        the same parasitics. They must agree within 10 ps, and agreed
-       within 3.4 ps.
+       within 3.3 ps.
    * - netlist
      - the final layout
      - eight chains traced from ``scan_out`` back to ``scan_in``, all
@@ -501,37 +508,32 @@ How the views are built and checked
    * - parasitics
      - the flow's last extraction, with the platform's rules and the
        kit's cut resistances, as the sign-off extracts
-     - the sign-off's parasitics check finds every one of the 51,465
+     - the sign-off's parasitics check finds every one of the 51,023
        loaded nets annotated in its own extraction of the same layout
    * - constraints
      - the block's SDC of each mode, as the sign-off reads it
-     - the sign-off's sdc, constrained and exceptions checks (run 10)
+     - the sign-off's sdc, constrained and exceptions checks (run 15)
 
 The three parasitics files hold one extraction. The slow and fast files
 differ from the typical one only in the capacitance unit, 1.12 and
 0.88 pF against 1 pF, so read them with a tool that honours the
-``*C_UNIT`` line. Their wire capacitance at the slow corner is 854.0 pF,
-2.2% more than the 835.9 pF of the sign-off's own extraction, which
+``*C_UNIT`` line. Their wire capacitance at the slow corner is 895.0 pF,
+2.1% more than the 876.3 pF of the sign-off's own extraction, which
 uses another extraction engine.
 
 Open points
 -----------
 
-The whole sign-off of the release layout (run 10) passes every check,
-DRC and LVS with the kit's decks included, with a setup slack of 0.439
-ns in func at the slow corner and a hold slack of 0.074 ns in shift at
-the fast corner. Its one open item is the cleaned-latency goal of
-``test=classifier``, which that run's register beats between the
-pixels a code depends on cause (see the README). The starting
-utilization of the frozen outline is 58.2% against the 56% target.
+The whole sign-off of this layout (run 15) passes every check, DRC and
+LVS with the kit's decks included, with a setup slack of 0.112 ns in
+func at the slow corner and a hold slack of 0.092 ns in shift at the
+fast corner. Its one open item is the cleaned-latency goal of
+``test=classifier`` (165 cycles against 64), which that run's register
+beats between the pixels a code depends on cause (see the README). The
+starting utilization of the frozen outline is 57.3% against the 56%
+target.
 
-Release 1.0 holds one fault found later (R2 in the design review).
-After a COEF_COMMIT followed by classifier writes, the second pixel of
-the next line waits four cycles longer than the interface document
-allows. The wait comes before acceptance, so it costs input time in
-that sequence only and changes no output. Commit 02950b7 fixes it and
-passes the same sign-off (run 13), but ``make handoff`` stops there at
-the model comparison: the slow func model is 11.2 ps pessimistic on the
-setup margin of ``pix_data[0]``, against the 10 ps allowed, where a
-weak gate in the pixel port drives a slow edge. Its package follows
-once that comparison passes.
+Release 1.0 holds fault R2 of the design review, in which the second
+pixel of a line that follows a COEF_COMMIT and classifier writes waits
+four cycles longer than the interface document allows. Release 1.1 is
+free of it, because commit 02950b7 fixes it.
