@@ -154,3 +154,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,229,413
+   * - :doc:`16 <16_release>`
+     - 3b5fde0
+     - release sign-off and hand-off
+     - 0.112
+     - 0
+     - 0.092
+     - none
+     - 0, 0
+     - 2,229,413
