@@ -88,6 +88,8 @@ the west or east edge, with its centre 0.36 um inside the edge (x = 0.36
 or 2137.08 um). No signal pin is on the north or south edge, because
 SRAM rows lie under them. The pins lie between y = 525 and 902 um, in
 the central band. ``reports/pins.txt`` lists every pin with its centre.
+Most pins stand at other heights than in release 1.0, so a chip
+floorplan made for that release must take the table below.
 
 .. list-table::
    :header-rows: 1
