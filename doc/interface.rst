@@ -106,10 +106,28 @@ beat of kind 3 is accepted and has no effect. Flags on a beat that is
 not a pixel are ignored.
 
 The block accepts at most one beat every two cycles, so ``pix_ready`` is
-low in the cycle after every accepted beat. It can be low for longer,
-as described below, and it may depend on the beat that is presented.
-A beat is never dropped once it has been presented: it waits until it
-is accepted.
+low in the cycle after an accepted beat, with one exception. A write to
+an address from 0x0010 to 0x008F (ND_TEST to OUTPUT_BIAS and the
+unlisted addresses among them, a classifier write) can open a window of
+one cycle, right after it, in which the block takes a presented
+classifier write at once. In that cycle ``pix_ready`` is high only if
+the presented beat is itself a classifier write: it then depends on
+``pix_valid``, bits 49:48 and bits 15:4 of ``pix_data`` in the same
+cycle, through logic alone. The window follows a classifier write that
+goes on with no other beat waiting behind it, and each classifier write
+taken in a window that can go on at once opens the next one. A run of
+classifier writes is so accepted at up to one a cycle. Any other beat
+presented in a window waits for its own decision, as at any other time.
+The block never takes a beat that it has not seen.
+``pix_ready`` can be low for longer, as described below, and it may
+depend on the beat that is presented. A beat is never dropped once it
+has been presented: it waits until it is accepted.
+
+A classifier write taken in a window goes on one cycle after its
+acceptance, or later if the block is busy then (a read of coefficient
+words, a memory test). Every rule below that counts from a write counts
+from the cycle in which it goes on. Pixels and all other beats go on in
+the cycle in which they are accepted.
 
 Lines and strips
 ----------------
@@ -501,7 +519,9 @@ ones. No write waits for earlier pixels to finish. A write to ND_TEST,
 TREE_NODE, TREE_LEAF, HIDDEN_WEIGHT, HIDDEN_BIAS, OUTPUT_WEIGHT,
 OUTPUT_WEIGHT_HIGH, OUTPUT_BIAS, COEF_STAGE_LOW, COEF_STAGE_HIGH,
 COEF_RAW, CLOUD_CLASSES or DROP_THRESHOLD, or to a read-only or
-unlisted address, takes two cycles of the stream like a pixel.
+unlisted address, takes two cycles of the stream like a pixel, except
+that a classifier write taken in the window behind another classifier
+write takes one (see Input beats).
 
 A write to CONTROL, WIN_START, WIN_WIDTH, COEF_COMMIT, COEF_READ_ADDR or
 BIST_CTRL acts on the coefficient read-ahead or the line state, and
@@ -515,8 +535,8 @@ COEF_READ_LOW and COEF_READ_HIGH hold the word.
 A read returns the registers as they are after every earlier beat has
 taken effect. It is accepted no earlier than ten cycles after a write
 to an address from 0x0010 to 0x008F (ND_TEST to OUTPUT_BIAS and the
-unlisted addresses among them), and only once the response of the
-previous read has left. A read of ECC_CORRECTED, ECC_DOUBLE or FRAME_ERRORS
+unlisted addresses among them) goes on, and only once the response of
+the previous read has left. A read of ECC_CORRECTED, ECC_DOUBLE or FRAME_ERRORS
 counts every pixel accepted before it.
 
 WIN_START, WIN_WIDTH, CLOUD_CLASSES and DROP_THRESHOLD read back at
@@ -649,9 +669,12 @@ those pixels delays the next one by its own cost:
      - cycles it adds
    * - write that takes two cycles (see When settings take effect)
      - 2
+   * - run of ``n`` classifier writes (0x0010 to 0x008F)
+     - ``n + 1`` (2 for one), and one more for each coefficient read
+       that the read-ahead issues during the run
    * - read
      - 2, or 6 right behind another read, or 10 right behind a write to
-       ND_TEST to OUTPUT_BIAS
+       ND_TEST to OUTPUT_BIAS (11 if that write was taken in a window)
    * - CONTROL
      - 8
    * - COEF_READ_ADDR
@@ -661,6 +684,6 @@ those pixels delays the next one by its own cost:
 
 The cleaned code therefore leaves within three line periods plus 64
 cycles while the beats among those pixels add at most 41 cycles, for
-example 20 writes to classifier registers. Beats between lines add
+example a run of 40 classifier writes. Beats between lines add
 nothing. Records and responses are held back only by ``tile_ready``
 and ``cls_ready``.

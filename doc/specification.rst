@@ -69,8 +69,9 @@ reset synchronizer are reached only through their wrappers.
 Pipeline
 --------
 
-The pixel port ends at the west edge. ``pix_ready`` is a flip-flop
-there, set one cycle ahead from the beat that is presented, as before:
+The pixel port ends at the west edge. ``pix_ready`` comes from a
+flip-flop there (OR-ed with the window of classifier writes below), set
+one cycle ahead from the beat that is presented, as before:
 the ingress decides in the cycle before acceptance whether it can take
 the presented beat, and ``pix_ready`` carries that decision. Beside it,
 in ``beat_port``, a valid bit follows the presented beat in every cycle
@@ -88,8 +89,48 @@ edge. The flip-flop on the pin then drives nothing else, and no path
 from a port reaches a register outside the west strip. Logic that
 acts on a waiting beat before its acceptance (refetch requests, the
 markers ahead of a strip start or a restarted line) also reads the beat
-register, one cycle after the beat is first presented. Acceptance,
-latency and throughput are unchanged.
+register, one cycle after the beat is first presented.
+
+Classifier writes run at up to one a cycle. A third flip-flop beside
+``pix_ready``, ``grant``, opens a window of one cycle in which a
+presented write to 0x0010 to 0x008F (a classifier write) is taken at
+once. The pin ``pix_ready`` is the OR of its flip-flop and
+``take_now``: ``grant`` and ``pix_valid`` and a decode of bits 49:48
+and 15:4 of ``pix_data`` (and the beat register empty, or its held
+write going on). So the block never takes a beat that it has not seen,
+and any other beat presented in the window waits for its own decision.
+``grant`` is set when a classifier write goes on and no new beat enters
+the beat register beside it, or when the classifier write taken or held
+in this cycle is decided to go on at the next edge. A beat taken in the
+window enters the beat register as a held beat (flag ``held``), and the
+ingress decides on it in the same cycle from the pins. If the decision
+is yes, it goes on at the next edge, one edge after its acceptance, and
+the next window opens. If no (a queued coefficient read, a memory test),
+it stays held, ``pix_ready`` stays low, and the ingress decides again in
+each cycle from the beat register. Only a held beat is ever decided from
+the beat register, and a held beat is always a classifier write.
+
+While a held write goes on, the new beat at the pins is decided in the
+same cycle. A classifier write changes nothing that a decision reads
+except the wait of reads, so a read presented then is decided in the
+next cycle and every other beat at once. A pixel so decided goes on one
+edge behind the write. The write line allows that, since every tap
+lands its write at the first edge that reads its register, so a pixel
+in the stage right behind a token already sees the new value. A write
+still follows a pixel by two edges at least, since no window opens
+behind a pixel. Pixels are never held, so every pixel goes on at the
+edge that accepts it and its latency is unchanged. The read-ahead
+issues a queued coefficient read only in a cycle in which no beat goes
+on or only a classifier write, which reaches no bank, and no decision
+is yes in that cycle, so a run of classifier writes yields one cycle to
+each queued read. ``held`` keeps the ingress busy, so the calibration
+branch stays awake for a held beat; a window lasts one cycle and always
+follows a cycle in which the ingress was busy.
+
+The path from the pixel port through ``take_now`` to ``pix_ready`` is
+timed against both port budgets, 3.5 ns in and 3.5 ns out, and the
+flip-flops that feed it (``grant``, ``held``, ``beat_valid``,
+``beat_ready``) sit with the other port registers at the west edge.
 
 The decode logic in front of the port registers spans the strip, so a
 weak gate can end up driving a long wire. The placement puts a buffer
@@ -625,10 +666,12 @@ periods plus 23 cycles from the acceptance of ``(r, c)``. A beat that
 the source places among the three pixels after ``(r+3, c)`` delays
 ``(r+3, c+3)`` by its own cost, which the interface document lists
 under Latency and throughput: two cycles for a write that takes two
-cycles, more for a read or a write with an interlock. The cleaned
+cycles, ``n + 1`` for a run of ``n`` classifier writes (the first
+decided at the port, each further one taken in the window behind the
+one before), more for a read or a write with an interlock. The cleaned
 latency stays within three line periods plus 64 cycles while those
-beats cost at most 41 cycles together, for example 20 writes to
-classifier registers. Beats between lines add nothing, because the
+beats cost at most 41 cycles together, for example a run of 40
+classifier writes. Beats between lines add nothing, because the
 codes of the row above that wait for a line start wait only for pixels
 of that line. A longer run of beats inside a line is bound by the
 input, not by the block: the code still leaves 17 cycles after the

@@ -9,6 +9,8 @@ module beat_port (
   input  logic [53:0] pix_data,
   output logic        pix_ready,
   input  logic        ready_next,
+  input  logic        decide_held,
+  input  logic        line_going,
   input  logic        next_kept,
   input  logic        next_discard,
   input  logic        next_starts_strip,
@@ -16,6 +18,9 @@ module beat_port (
   input  logic        next_read,
   output logic        beat_ready,
   output logic        beat_valid,
+  output logic        held,
+  output logic        take_now,
+  output logic        capture,
   output logic [53:0] beat_data,
   output logic        ready_kept,
   output logic        ready_discard,
@@ -25,40 +30,60 @@ module beat_port (
 );
 
   logic accept;
+  logic ready_q;
+  logic grant;
+  logic line_write;
   logic gclk_decision;
   logic gclk_beat;
 
-  // Register the ready decision
-  // beat_ready is a copy of pix_ready for the logic inside, so that the
-  // flop on the pin carries no load but the pin.
+  // Take a classifier write at once in a window
+  // grant opens the window for one cycle. The presented beat is decoded
+  // at the pins, so only a write to 0x0010 to 0x008F is ever taken in it,
+  // and only while the beat register is empty or its held write goes on.
+  assign line_write = pix_data[49:48] == 2'd1 && pix_data[15:8] == 8'd0 && pix_data[7:4] != 4'd0
+                   && (!pix_data[7] || pix_data[6:4] == 3'd0);
+  assign accept = beat_valid && beat_ready;
+  assign take_now = grant && pix_valid && line_write && (!beat_valid || (held && accept));
+  assign pix_ready = ready_q || take_now;
+
+  // Register the decisions
+  // ready_q opens the port for a beat decided at the pins, beat_ready lets
+  // the beat in the register go on, and grant opens the window behind a
+  // classifier write that goes on, or will go on at the next edge, with
+  // the register left free.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      pix_ready  <= 1'b0;
+      ready_q    <= 1'b0;
       beat_ready <= 1'b0;
+      grant      <= 1'b0;
     end else begin
-      pix_ready  <= ready_next && rst_early_n;
+      ready_q    <= ready_next && !decide_held && !take_now && rst_early_n;
       beat_ready <= ready_next && rst_early_n;
+      grant      <= ((ready_next && (decide_held || take_now)) || (line_going && !capture)) && rst_early_n;
     end
   end
 
-  // Track the presented beat
-  // pix_ready rises only from a decision on a beat that was presented in
-  // the cycle before, and that beat must hold until it is accepted, so the
-  // beat register holds the accepted beat in every accepting cycle.
-  assign accept = beat_valid && beat_ready;
+  // Track the beat in the register
+  // A beat decided at the pins is presented until it is accepted, so the
+  // register holds it in the accepting cycle. A beat taken in a window is
+  // held until its own decision lets it go on. The beat at the pins is new
+  // while the register is empty or holds a taken beat.
+  assign capture = pix_valid && (!beat_valid || (held && accept));
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      held       <= 1'b0;
     end else begin
-      beat_valid <= pix_valid && !accept;
+      beat_valid <= capture || (held && !accept) || (beat_valid && !held && pix_valid && !accept);
+      held       <= take_now || (held && !accept);
     end
   end
 
-  // Take the beat when it is first presented
+  // Take the beat when it is first presented or taken
   clock_gate u_gate_beat (
     .clk     (clk_core),
-    .en      (pix_valid && !beat_valid),
+    .en      (capture),
     .test_en (scan_en),
     .gclk    (gclk_beat)
   );
@@ -74,7 +99,7 @@ module beat_port (
   // Register the decision flags
   clock_gate u_gate_decision (
     .clk     (clk_core),
-    .en      (pix_valid),
+    .en      (pix_valid || held),
     .test_en (scan_en),
     .gclk    (gclk_decision)
   );

@@ -192,32 +192,27 @@ module classifier #(
   assign cls_rdata = features_rdata | tree_rdata | network_rdata;
   assign cls_rhit  = features_rhit | tree_rhit | network_rhit;
 
-  // Check that no pixel comes within one stage of a write token
-  // Beats are taken two edges apart and neither pipeline stalls, so every
-  // tap that lands a write at the first edge that reads its register
-  // leaves the pixels ahead with the old value and those behind with the
-  // new one.
-  logic s3_pixel;
+  // Check that no pixel leads a write token by less than two stages
+  // Neither pipeline stalls, and every tap lands a write at the first edge
+  // that reads its register, so a pixel in the stage right behind a token
+  // already sees the new value. A pixel can follow a classifier write by
+  // one edge, but a write never follows a pixel by less than two.
   logic s10_pixel;
 
-  assign s3_pixel  = s3_valid && !s3_sb[15];
   assign s10_pixel = stage_valid[10] && !stage_sb[10][15];
 
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk_core) disable iff (!rst_n)
-      !(line_we[4] && (s3_pixel || stage_pixel[5])))
-    else $error("classifier: pixel beside the write token in stage 4");
-  assert property (@(posedge clk_core) disable iff (!rst_n)
-      !(line_we[5] && (stage_pixel[5] || stage_pixel[6])))
-    else $error("classifier: pixel beside the write token in stage 5");
-  for (genvar stage = 6; stage <= 8; stage++) begin : g_spacing
+      !(line_we[4] && stage_pixel[5]))
+    else $error("classifier: pixel ahead of the write token in stage 4");
+  for (genvar stage = 5; stage <= 8; stage++) begin : g_spacing
     assert property (@(posedge clk_core) disable iff (!rst_n)
-        !(line_we[stage] && (stage_pixel[stage-1] || stage_pixel[stage] || stage_pixel[stage+1])))
-      else $error("classifier: pixel beside the write token in stage %0d", stage);
+        !(line_we[stage] && (stage_pixel[stage] || stage_pixel[stage+1])))
+      else $error("classifier: pixel beside or ahead of the write token in stage %0d", stage);
   end
   assert property (@(posedge clk_core) disable iff (!rst_n)
-      !(line_we[9] && (stage_pixel[8] || stage_pixel[9] || s10_pixel)))
-    else $error("classifier: pixel beside the write token in stage 9");
+      !(line_we[9] && (stage_pixel[9] || s10_pixel)))
+    else $error("classifier: pixel beside or ahead of the write token in stage 9");
   /* verilator lint_on SYNCASYNCNET */
 
   // Leave cfg_re unread, reads need no strobe

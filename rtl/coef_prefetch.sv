@@ -7,7 +7,7 @@ module coef_prefetch (
   input  logic        scan_en,
   input  logic        pixel_accept,
   input  logic        s0_pixel,
-  input  logic        beat_ready,
+  input  logic        bank_beat,
   input  logic        refetch,
   input  logic [10:0] refetch_column,
   input  logic [10:0] refetch_next,
@@ -229,12 +229,13 @@ module coef_prefetch (
   assign predicted = successor == line_end ? line_start : successor[10:0];
 
   // Arbitrate the bank requests
-  // Queued reads go out only while no beat can be accepted and the
-  // previous cycle had no request, so no macro sees two accesses in a row.
-  // Of the writes, only those that access a bank or invalidate the slots
-  // hold them back, so that refetches go on under a run of other writes.
+  // Queued reads go out only in a cycle in which no beat goes on, or only
+  // a classifier write, which reaches no bank, and the previous cycle had
+  // no request, so no macro sees two accesses in a row. Of the writes,
+  // only those that access a bank or invalidate the slots hold them back,
+  // so that refetches go on under a run of other writes.
   assign beat_hold = bist_busy || |bist_history || readback_pending;
-  assign issue_allowed = !beat_ready && !request_previous && !beat_hold && !refetch && !invalidate && !readback;
+  assign issue_allowed = !bank_beat && !request_previous && !beat_hold && !refetch && !invalidate && !readback;
   assign sequencer_request = issue_allowed && |slot_queued;
   assign issue_slot = slot_queued[head] ? head : ~head;
 

@@ -228,8 +228,8 @@ module decision_tree (
 
   // Check the pixel spacing that the lookups rely on
   // Every tree register is read at one edge only, so a write that lands at
-  // that edge is in order for every pixel that keeps two edges from its
-  // token, which the classifier checks.
+  // that edge is in order for every pixel behind its token and for every
+  // pixel at least two edges ahead of it, which the classifier checks.
   assert property (@(posedge gclk_cls) !(stage_pixel[5] && stage_pixel[6]));
 
   // Level 1 at the root

@@ -53,7 +53,7 @@ module front_end #(
   logic        s2_valid;
 
   // Prefetch handshake
-  logic        beat_ready;
+  logic        bank_beat;
   logic        pixel_accept;
   logic        head_valid;
   logic        head_ready;
@@ -106,7 +106,7 @@ module front_end #(
     .pix_valid         (pix_valid),
     .pix_data          (pix_data),
     .pix_ready         (pix_ready),
-    .beat_ready        (beat_ready),
+    .bank_beat         (bank_beat),
     .s0_valid          (s0_valid),
     .s0_pixel          (s0_pixel),
     .s0_sb             (s0_sb),
@@ -157,7 +157,7 @@ module front_end #(
     .scan_en           (scan_en),
     .pixel_accept      (pixel_accept),
     .s0_pixel          (s0_pixel),
-    .beat_ready        (beat_ready),
+    .bank_beat         (bank_beat),
     .refetch           (refetch),
     .refetch_column    (refetch_column),
     .refetch_next      (refetch_next),

@@ -10,7 +10,7 @@ module ingress #(
   input  logic        pix_valid,
   input  logic [53:0] pix_data,
   output logic        pix_ready,
-  output logic        beat_ready,
+  output logic        bank_beat,
   output logic        s0_valid,
   output logic        s0_pixel,
   output logic [16:0] s0_sb,
@@ -82,7 +82,11 @@ module ingress #(
     return address[15:8] == 8'd0 && address[7:4] != 4'd0 && (!address[7] || address[6:4] == 3'd0);
   endfunction
 
-  // Presented beat
+  // Beat being decided
+  logic        decide_held;
+  logic        decide_pins;
+  logic        decide_valid;
+  logic [53:0] decide_data;
   logic        port_pixel;
   logic        port_write;
   logic        port_read;
@@ -93,6 +97,11 @@ module ingress #(
 
   // Beat register
   logic        beat_valid;
+  logic        beat_ready;
+  logic        held;
+  logic        take_now;
+  logic        capture;
+  logic        line_going;
   logic [53:0] beat_data;
   logic        beat_pixel;
   logic        tag_sol;
@@ -200,14 +209,25 @@ module ingress #(
   logic        gclk_refetch;
   logic        gclk_response;
 
-  // Decode the presented beat
-  assign port_pixel = pix_data[49:48] == 2'd0;
-  assign port_write = pix_data[49:48] == 2'd1;
-  assign port_read = pix_data[49:48] == 2'd2;
-  assign port_sol = pix_data[50];
-  assign port_sos = pix_data[52];
-  assign port_address = pix_data[15:0];
-  assign port_bit0 = pix_data[16];
+  // Pick the beat to decide
+  // A held beat (a classifier write taken in a window) is decided from the
+  // register until it goes on. Every other decision is on the beat at the
+  // pins: the beat in the register while it waits, or a new beat while the
+  // register is empty or its held write goes on. The beat at the pins is
+  // not decided again while it goes on.
+  assign decide_held = held && !accept;
+  assign decide_pins = pix_valid && !decide_held && !(beat_valid && !held && accept);
+  assign decide_valid = decide_held || decide_pins;
+  assign decide_data = decide_held ? beat_data : pix_data;
+
+  // Decode the beat being decided
+  assign port_pixel = decide_data[49:48] == 2'd0;
+  assign port_write = decide_data[49:48] == 2'd1;
+  assign port_read = decide_data[49:48] == 2'd2;
+  assign port_sol = decide_data[50];
+  assign port_sos = decide_data[52];
+  assign port_address = decide_data[15:0];
+  assign port_bit0 = decide_data[16];
 
   // Decode the beat register
   assign beat_pixel = beat_data[49:48] == 2'd0;
@@ -295,7 +315,7 @@ module ingress #(
   assign port_bist_start = port_address == ADDR_BIST_CTRL && port_bit0;
   assign write_ok = (!locked_address(port_address) || !config_busy) && (!port_end_strip || token_room)
                  && (!port_bist_start || strip_open || (back_idle && tokens_clear && !response_pending));
-  assign read_ok = !response_pending && write_wait == 4'd0;
+  assign read_ok = !response_pending && write_wait == 4'd0 && !line_going;
 
   always_comb begin
     if (port_pixel) begin
@@ -309,7 +329,12 @@ module ingress #(
     end
   end
 
-  assign ready_next = pix_valid && !accept && quiet && beat_ok;
+  // Decide beside a held write that goes on
+  // A held beat is a classifier write, which changes nothing that a
+  // decision reads but the wait of reads, so a read waits a cycle and
+  // every other beat is decided at once.
+  assign line_going = accept && ready_write && line_address(beat_address[15:4]);
+  assign ready_next = decide_valid && quiet && beat_ok;
 
   // Register the decision beside the pins
   beat_port u_port (
@@ -321,6 +346,8 @@ module ingress #(
     .pix_data           (pix_data),
     .pix_ready          (pix_ready),
     .ready_next         (ready_next),
+    .decide_held        (decide_held),
+    .line_going         (line_going),
     .next_kept          (port_kept),
     .next_discard       (port_pixel && !port_kept),
     .next_starts_strip  (port_starts_strip),
@@ -328,6 +355,9 @@ module ingress #(
     .next_read          (port_read),
     .beat_ready         (beat_ready),
     .beat_valid         (beat_valid),
+    .held               (held),
+    .take_now           (take_now),
+    .capture            (capture),
     .beat_data          (beat_data),
     .ready_kept         (ready_kept),
     .ready_discard      (ready_discard),
@@ -677,7 +707,8 @@ module ingress #(
 
   // Report idle and wake requests
   assign front_idle = tokens_clear && !strip_open && !response_pending && !marker_pending && !memory_busy;
-  assign busy = s0_valid || beat_ready || hold != 2'd0 || cfg_we || marker_pending || refetch;
+  assign busy = s0_valid || beat_ready || held || hold != 2'd0 || cfg_we || marker_pending || refetch;
+  assign bank_beat = beat_ready && !(ready_write && line_address(beat_address[15:4]));
   assign wake_cls = |flight_valid[10:1];
   assign wake_back = |flight_valid[12:8] || cfg_re || resp_valid || (beat_ready && ready_starts_strip) || strip_start;
 
