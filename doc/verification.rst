@@ -96,10 +96,84 @@ the acceptance of the pixel to the acceptance of the kept pixel three
 rows below it in the same column. Where there is no such pixel (the
 last three rows of a strip, or a padding pixel below), three times the
 run's nominal line period from ``exp_meta.hex`` is used instead, and
-where that is 0 the figure leaves the pixel out. The excess is the clean
-latency less three line periods. ``cycles_per_kpixel`` is 1000 times the
-edges from the first accepted pixel to the last, plus two, divided by
-the number of pixels.
+where that is 0 the figure leaves the pixel out. The nominal period is
+the spacing that the case gives its lines (4,096 cycles in ``workload``
+and ``window``, 5,000 in ``slowline``), not an estimate of beat costs,
+so classifier writes taken at one a cycle leave it unchanged. The
+excess is the clean latency less three line periods.
+``cycles_per_kpixel`` is 1000 times the edges from the first accepted
+pixel to the last, plus two, divided by the number of pixels.
+
+Handshake checks
+----------------
+
+The testbench drives every input at the falling edge of ``clk``. It
+judges the outputs of the last rising edge and the class and tile
+transfers of the next one at that time. ``pix_ready`` can follow
+``pix_valid`` and ``pix_data`` through logic in the same cycle, and the
+simulator evaluates that logic only after the testbench has driven
+them, so the pixel transfer is judged 0.1 ns before the rising edge,
+on settled values. A beat is taken when ``pix_ready`` is high there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - when
+   * - ``pix_ready``, ``cls_valid`` and ``tile_valid`` are known
+     - every cycle
+   * - ``pix_ready``, ``cls_valid`` and ``tile_valid`` are low
+     - from two edges after ``rst_n`` is first seen low until two edges
+       after it is first seen high
+   * - a stalled class or tile beat stays valid and unchanged
+     - every cycle
+   * - ``pix_ready`` is low in the cycle after an accepted beat, unless
+       that beat was a classifier write (0x0010 to 0x008F) and the beat
+       presented now is also one
+     - every cycle after a transfer, in functional and test mode
+   * - a kept pixel that continues its line is taken within two edges
+       of the pixel before it, or at the edge after it is presented
+       if it comes later
+     - both ready inputs high
+   * - the first kept pixel after a COEF_COMMIT, WIN_START or WIN_WIDTH
+       write, or after reset, is taken within eleven edges of that
+       write or of the edge at which the block left reset
+     - both ready inputs high, a start of line only after a ``DRAIN``
+
+A classifier write taken in the window goes on one edge or more after
+its acceptance, and the ports do not show which. The testbench
+therefore checks no wait that counts from a classifier write, such as
+the ten cycles before a read. Such a wait is seen only through the
+data: a read accepted too early after a write to the register that it
+reads returns the old value, which the response check finds. Pixels
+and the writes in the table go on at the edge that accepts them, so
+every wait above counts from an edge that the ports show exactly.
+
+Every run reports ``checked the pix_ready wait of N pixels`` and ``took
+N classifier writes in the window behind another`` at its end, and the
+second line also appears in the report of a failing run. A take is a
+classifier write accepted at the edge after another classifier write.
+Every run that configures the classifier takes writes in the window
+(84 from the default registers alone, 2,422 in ``classifier``), while
+``idle`` takes none.
+
+To see the window check fail, build the testbench on a copy of the RTL
+whose window takes any beat:
+
+.. code-block:: sh
+
+   mkdir -p build/window-fails
+   cp -r rtl build/window-fails/
+   sed -i "/assign take_now/s/line_write/1'b1/" build/window-fails/rtl/beat_port.sv
+   make BUILD=build/window-fails RTL_FILES="$(echo build/window-fails/rtl/*.sv)" sim-workload
+
+The run must end with ``BENCH FAIL`` and this line::
+
+   FAIL at cycle 102 (891.138 ns): pix_ready high in the cycle after an accepted beat (000100000000008b), with 0001000000080006 presented
+
+The last classifier write of the default registers (OUTPUT_BIAS 3 at
+0x008B) opens a window, and the damaged copy takes the CLOUD_CLASSES
+write behind it.
 
 Case files
 ----------
@@ -228,6 +302,9 @@ switches without a glitch. It then runs ``scan_clk`` at 50 ns with
    ``TEST_RESET``. The bypass releases the block at once, so both waits
    start from the same state, and a lag in the bypass of
    ``rst_early_n`` shows as a different count.
+#. The beat is withdrawn at the next falling edge of ``scan_clk``, and
+   one nanosecond later ``pix_ready`` must be low, by the rule in
+   Handshake checks.
 #. Four more edges pass with the outputs low, so that the synchronizer
    sees ``rst_n`` high again, and ``test_mode`` falls at the next
    falling edge of ``clk``.

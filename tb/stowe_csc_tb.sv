@@ -20,6 +20,7 @@ module stowe_csc_tb;
   localparam real SCAN_PERIOD_NS = 50.0;
   localparam real SCAN_HALF_NS = SCAN_PERIOD_NS / 2.0;
   localparam real SCAN_CHECK_NS = 1.0;
+  localparam real JUDGE_LEAD_NS = 0.1;
   localparam int SCAN_WAIT_LIMIT = 64;
   localparam int SCAN_SETTLE_EDGES = 4;
   localparam logic [31:0] NO_PIXEL = 32'hFFFF_FFFF;
@@ -103,6 +104,7 @@ module stowe_csc_tb;
   real period_ns;
   real low_ns;
   real high_ns;
+  real judge_ns;
   int line_period;
   int stim_length;
   int cycle_bound;
@@ -160,6 +162,7 @@ module stowe_csc_tb;
   int leave_edge;
   bit idle_since_drain;
   int waits_checked;
+  int window_takes;
 
   // output pointers and counts
   int unf_pointer;
@@ -206,6 +209,16 @@ module stowe_csc_tb;
     return (value == 0) ? 32'h1 : value;
   endfunction
 
+  // a write to 0x0010 to 0x008F
+  function automatic bit classifier_write(input logic [63:0] word);
+    return word[49:48] == 2'd1 && word[15:8] == 8'h00 && word[7:4] >= 4'h1 && word[7:4] <= 4'h8;
+  endfunction
+
+  // pix_ready in the cycle after an accepted beat
+  function automatic bit window_allowed(input logic [63:0] taken, input logic valid, input logic [63:0] presented);
+    return classifier_write(taken) && valid === 1'b1 && classifier_write(presented);
+  endfunction
+
   task automatic fail(input string reason);
     if (failed) return;
     failed = 1'b1;
@@ -213,6 +226,7 @@ module stowe_csc_tb;
     $display("FAIL at cycle %0d (%0.3f ns): %s", edge_count, $realtime, reason);
     $display("matched %0d unfiltered, %0d cleaned, %0d tile records, %0d responses; command %0d of %0d",
              unf_matched, clean_matched, tile_matched, resp_matched, command_index, stim_length);
+    $display("took %0d classifier writes in the window behind another", window_takes);
     $display("BENCH FAIL");
     $error("%s", reason);
     $finish;
@@ -497,6 +511,8 @@ module stowe_csc_tb;
   // commit, a window write or a reset, pix_ready may stay low for ten cycles
   // while the words are fetched again. A start of line is left out unless a
   // drain has emptied the back end, because it may wait for the morphology.
+  // No wait is counted from a classifier write, because one taken in the
+  // window goes on at a later edge that the ports do not show.
   task automatic check_wait(input int transfer_edge);
     bit refetch_write;
     int limit_edge;
@@ -533,6 +549,8 @@ module stowe_csc_tb;
       $display("cycle %0d: first beat after reset taken %0d edges after the block left reset",
                transfer_edge, reset_wait_edges);
     end
+    if (accepted_edge == transfer_edge - 1 && window_allowed(previous_word, 1'b1, beat_word))
+      window_takes++;
     previous_kept = beat_word[49:48] == 2'd0 && beat_pixel != NO_PIXEL;
     previous_word = beat_word;
     if (previous_kept) idle_since_drain = 1'b0;
@@ -595,6 +613,7 @@ module stowe_csc_tb;
       end
     end
     $display("checked the pix_ready wait of %0d pixels", waits_checked);
+    $display("took %0d classifier writes in the window behind another", window_takes);
     if (!ready_always_high) return;
     if (class_samples > 0)
       $display("FIGURE class_latency_cycles %0d", class_latency_max);
@@ -679,9 +698,13 @@ module stowe_csc_tb;
     end
     scan_cycle(SCAN_HALF_NS);
     edges++;
+
+    // pix_ready can follow pix_valid through logic, so let it settle
     pix_valid = 1'b0;
-    if (pix_ready !== 1'b0) begin
-      fail("pix_ready high in the cycle after a beat taken in test mode");
+    #(SCAN_CHECK_NS);
+    if (pix_ready !== 1'b0 && !window_allowed(beat_word, pix_valid, pix_data)) begin
+      fail($sformatf("pix_ready %b in the cycle after a beat taken in test mode (%016h), with %s presented",
+                     pix_ready, beat_word, pix_valid ? $sformatf("%016h", pix_data) : "no beat"));
       return;
     end
     $display("cycle %0d: beat taken %0d scan_clk edges after the test-mode release, %0d edges after a functional one",
@@ -697,8 +720,8 @@ module stowe_csc_tb;
     end
 
     // let the synchronizer see rst_n high before the clock returns
-    repeat (SCAN_SETTLE_EDGES) begin
-      scan_cycle(SCAN_HALF_NS);
+    for (int cycle = 0; cycle < SCAN_SETTLE_EDGES; cycle++) begin
+      scan_cycle(cycle == 0 ? SCAN_HALF_NS - SCAN_CHECK_NS : SCAN_HALF_NS);
       if (!outputs_low()) begin
         fail($sformatf("handshake output active in test mode with no work: pix_ready %b, cls_valid %b, tile_valid %b",
                        pix_ready, cls_valid, tile_valid));
@@ -902,13 +925,17 @@ module stowe_csc_tb;
     end
   endtask
 
-  // Observe at the falling edge and drive for the next rising edge
+  // Observe at the falling edge and drive for the next rising edge. Judge
+  // the pixel transfer just before that edge, because pix_ready can follow
+  // pix_valid and pix_data through logic, which the simulator evaluates only
+  // once this process waits.
   task automatic step();
     int next_edge;
     bit judging;
     bit in_reset;
     bit waiting_on_design;
     bit progress;
+    bit presented;
 
     edge_count++;
     next_edge = edge_count + 1;
@@ -945,10 +972,6 @@ module stowe_csc_tb;
           return;
         end
       end
-      if (accepted_edge == edge_count && pix_ready) begin
-        fail("pix_ready high in the cycle after an accepted beat");
-        return;
-      end
       if (engine == STATE_TAIL && (cls_valid || tile_valid)) begin
         fail($sformatf("extra output after the last expected one: cls_valid %0b (%08h), tile_valid %0b (%016h)",
                        cls_valid, cls_data, tile_valid, tile_data));
@@ -961,6 +984,7 @@ module stowe_csc_tb;
     pix_valid = 1'b0;
     run_engine(next_edge, waiting_on_design);
     if (failed || !running) return;
+    presented = pix_valid;
 
     // draw the ready inputs
     if (cls_percent >= 100) begin
@@ -976,7 +1000,7 @@ module stowe_csc_tb;
       tile_ready = (tile_random % 100) < tile_percent;
     end
 
-    // check the transfers of the next edge
+    // check the output transfers of the next edge
     progress = 1'b0;
     if (judging) begin
       if (cls_valid && cls_ready) begin
@@ -997,14 +1021,34 @@ module stowe_csc_tb;
         check_tile(tile_data);
       end
       if (failed) return;
-      if (pix_valid && pix_ready) begin
-        progress = 1'b1;
-        accept_beat(next_edge);
-      end
       cls_stalled = cls_valid && !cls_ready;
       tile_stalled = tile_valid && !tile_ready;
       cls_held = cls_data;
       tile_held = tile_data;
+    end
+
+    // judge the pixel transfer on settled values
+    #(judge_ns);
+    if (failed || !running) return;
+    if (judging) begin
+      if ($isunknown(pix_ready)) begin
+        fail($sformatf("unknown pix_ready before the edge, pix_valid %b", pix_valid));
+        return;
+      end
+      if (in_reset && pix_ready) begin
+        fail("pix_ready high in reset before the edge");
+        return;
+      end
+      if (accepted_edge == edge_count && pix_ready && !window_allowed(previous_word, presented, pix_data)) begin
+        fail($sformatf("pix_ready high in the cycle after an accepted beat (%016h), with %s presented",
+                       previous_word, presented ? $sformatf("%016h", pix_data) : "no beat"));
+        return;
+      end
+      if (presented && pix_ready) begin
+        progress = 1'b1;
+        accept_beat(next_edge);
+        if (failed) return;
+      end
     end
 
     // watch for a hang
@@ -1080,6 +1124,7 @@ module stowe_csc_tb;
     leave_edge = 0;
     idle_since_drain = 1'b1;
     waits_checked = 0;
+    window_takes = 0;
     unf_pointer = 0;
     clean_pointer = 0;
     tile_pointer = 0;
@@ -1123,6 +1168,9 @@ module stowe_csc_tb;
       // Split the period on the 1 ps grid so that it adds up exactly.
       low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
       high_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - low_ns;
+      judge_ns = low_ns - JUDGE_LEAD_NS;
+      if (judge_ns <= 0.0)
+        fail($sformatf("period_ns %0.3f leaves no time to judge pix_ready before the rising edge", period_ns));
       $display("run %s: %0d commands, %0d unfiltered, %0d cleaned, %0d tile, %0d responses expected, period %0.3f ns",
                run_name, stim_length, exp_meta[1], exp_meta[2], exp_meta[3], exp_meta[4], period_ns);
 
