@@ -19,8 +19,6 @@ module beat_port (
   output logic        beat_ready,
   output logic        beat_valid,
   output logic        held,
-  output logic        take_now,
-  output logic        capture,
   output logic [53:0] beat_data,
   output logic        ready_kept,
   output logic        ready_discard,
@@ -30,6 +28,8 @@ module beat_port (
 );
 
   logic accept;
+  logic take_now;
+  logic capture;
   logic ready_q;
   logic grant;
   logic line_write;
@@ -38,13 +38,21 @@ module beat_port (
 
   // Take a classifier write at once in a window
   // grant opens the window for one cycle. The presented beat is decoded
-  // at the pins, so only a write to 0x0010 to 0x008F is ever taken in it,
-  // and only while the beat register is empty or its held write goes on.
+  // at the pins, so only a write to 0x0010 to 0x008F is ever taken in it.
   assign line_write = pix_data[49:48] == 2'd1 && pix_data[15:8] == 8'd0 && pix_data[7:4] != 4'd0
                    && (!pix_data[7] || pix_data[6:4] == 3'd0);
   assign accept = beat_valid && beat_ready;
-  assign take_now = grant && pix_valid && line_write && (!beat_valid || (held && accept));
+  assign take_now = grant && pix_valid && line_write;
   assign pix_ready = ready_q || take_now;
+
+  // Check that a window finds the register free
+  // grant is set only behind a write that leaves the register empty or a
+  // held write that goes on at the next edge, and never beside ready_q.
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+      grant |-> (!beat_valid || (held && accept)) && !ready_q)
+    else $error("beat_port: window open while the beat register is busy");
+  /* verilator lint_on SYNCASYNCNET */
 
   // Register the decisions
   // ready_q opens the port for a beat decided at the pins, beat_ready lets

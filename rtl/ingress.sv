@@ -86,7 +86,7 @@ module ingress #(
   logic        decide_held;
   logic        decide_pins;
   logic        decide_valid;
-  logic [53:0] decide_data;
+  logic [1:0]  port_kind;
   logic        port_pixel;
   logic        port_write;
   logic        port_read;
@@ -99,8 +99,6 @@ module ingress #(
   logic        beat_valid;
   logic        beat_ready;
   logic        held;
-  logic        take_now;
-  logic        capture;
   logic        line_going;
   logic [53:0] beat_data;
   logic        beat_pixel;
@@ -218,16 +216,16 @@ module ingress #(
   assign decide_held = held && !accept;
   assign decide_pins = pix_valid && !decide_held && !(beat_valid && !held && accept);
   assign decide_valid = decide_held || decide_pins;
-  assign decide_data = decide_held ? beat_data : pix_data;
 
   // Decode the beat being decided
-  assign port_pixel = decide_data[49:48] == 2'd0;
-  assign port_write = decide_data[49:48] == 2'd1;
-  assign port_read = decide_data[49:48] == 2'd2;
-  assign port_sol = decide_data[50];
-  assign port_sos = decide_data[52];
-  assign port_address = decide_data[15:0];
-  assign port_bit0 = decide_data[16];
+  assign port_kind = decide_held ? beat_data[49:48] : pix_data[49:48];
+  assign port_pixel = port_kind == 2'd0;
+  assign port_write = port_kind == 2'd1;
+  assign port_read = port_kind == 2'd2;
+  assign port_sol = decide_held ? beat_data[50] : pix_data[50];
+  assign port_sos = decide_held ? beat_data[52] : pix_data[52];
+  assign port_address = decide_held ? beat_data[15:0] : pix_data[15:0];
+  assign port_bit0 = decide_held ? beat_data[16] : pix_data[16];
 
   // Decode the beat register
   assign beat_pixel = beat_data[49:48] == 2'd0;
@@ -356,8 +354,6 @@ module ingress #(
     .beat_ready         (beat_ready),
     .beat_valid         (beat_valid),
     .held               (held),
-    .take_now           (take_now),
-    .capture            (capture),
     .beat_data          (beat_data),
     .ready_kept         (ready_kept),
     .ready_discard      (ready_discard),
