@@ -292,7 +292,12 @@ Port budgets
 ------------
 
 Every input is sampled by a register and every output is driven by a
-register, and no combinational path joins two ports. The block's SDC
+register, except ``pix_ready``. In the one-cycle window behind a
+classifier write it also follows ``pix_valid`` and bits 49:48 and 15:4
+of ``pix_data`` through logic (see the interface document, Input
+beats), so the timing model has arcs from those pins to ``pix_ready``.
+That path uses the budgets of both ports, and the source must not form
+``pix_valid`` or ``pix_data`` from ``pix_ready`` in the same cycle. The block's SDC
 gives the time that the chip may use outside the block. Each budget is
 counted from the clock edge at the block's reference register, which
 is the edge at the clock pin delayed by the reference in the clock

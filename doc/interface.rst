@@ -66,7 +66,13 @@ Ports
 
 ``test_mode`` and ``scan_en`` are static in functional operation and
 must be low. Every input is sampled by a register and every output is
-driven by a register. No combinational path joins two ports.
+driven by a register, except ``pix_ready``. In the window of a
+classifier write (see Input beats) it also follows ``pix_valid`` and
+bits 49:48 and 15:4 of ``pix_data`` through logic, within the same
+cycle. That is the only combinational path between two ports, and it
+is timed against both port budgets (3.5 ns in and 3.5 ns out). The
+source's ``pix_valid`` and ``pix_data`` must not depend on ``pix_ready``
+in the same cycle.
 
 Input beats
 -----------
@@ -105,12 +111,13 @@ configuration beat carries a 16-bit register address in bits 15:0 and
 beat of kind 3 is accepted and has no effect. Flags on a beat that is
 not a pixel are ignored.
 
-The block accepts at most one beat every two cycles, so ``pix_ready`` is
-low in the cycle after an accepted beat, with one exception. A write to
-an address from 0x0010 to 0x008F (ND_TEST to OUTPUT_BIAS and the
-unlisted addresses among them, a classifier write) can open a window of
-one cycle, right after it, in which the block takes a presented
-classifier write at once. In that cycle ``pix_ready`` is high only if
+The block decides on a presented beat one cycle before it accepts it,
+so it accepts at most one beat every two cycles and ``pix_ready`` is low
+in the cycle after an accepted beat. Runs of classifier writes are the
+exception. A write to an address from 0x0010 to 0x008F (ND_TEST to
+OUTPUT_BIAS and the unlisted addresses among them, a classifier write)
+can open a window of one cycle, right after it, in which the block
+takes a presented classifier write at once. In that cycle ``pix_ready`` is high only if
 the presented beat is itself a classifier write: it then depends on
 ``pix_valid``, bits 49:48 and bits 15:4 of ``pix_data`` in the same
 cycle, through logic alone. The window follows a classifier write that
@@ -124,8 +131,8 @@ depend on the beat that is presented. A beat is never dropped once it
 has been presented: it waits until it is accepted.
 
 A classifier write taken in a window goes on one cycle after its
-acceptance, or later if the block is busy then (a read of coefficient
-words, a memory test). Every rule below that counts from a write counts
+acceptance, or later while the read-ahead issues a queued read of
+coefficient words. Every rule below that counts from a write counts
 from the cycle in which it goes on. Pixels and all other beats go on in
 the cycle in which they are accepted.
 
@@ -610,7 +617,9 @@ Call ``e1`` the first edge at which it is seen low. From the edge
 ``e3`` two edges later, ``pix_ready``, ``cls_valid`` and ``tile_valid``
 are low, and the block enters reset on the edge after that, ``e4``. No
 transfer happens at ``e4`` or while the block is in reset. Transfers up
-to ``e3`` complete normally. The block leaves reset on the fourth edge
+to ``e3`` complete normally. A classifier write taken in a window at
+``e3`` never goes on, which cannot be seen, because every register that
+it could write is cleared at ``e4``. The block leaves reset on the fourth edge
 at which ``rst_n`` is seen high, and the handshake outputs may rise
 from the edge after that. Hold ``rst_n`` low for at least four cycles
 of ``clk``. A shorter pulse is not guaranteed to reset the block.

@@ -69,24 +69,22 @@ reset synchronizer are reached only through their wrappers.
 Pipeline
 --------
 
-The pixel port ends at the west edge. ``pix_ready`` comes from a
-flip-flop there (OR-ed with the window of classifier writes below), set
-one cycle ahead from the beat that is presented, as before:
-the ingress decides in the cycle before acceptance whether it can take
-the presented beat, and ``pix_ready`` carries that decision. Beside it,
-in ``beat_port``, a valid bit follows the presented beat in every cycle
-in which it is not accepted, a beat register takes bits 53:0 of the
-beat in the cycle in which it is first presented, and the decision
-flags (kept, discarded, strip start, write, read) are registered with
-``pix_ready``. Because a presented beat must hold while ``pix_ready`` is
-low, and ``pix_ready`` rises only from a decision on the presented
-beat, the beat register holds exactly the beat that is accepted in
-every accepting cycle. Every update at acceptance (line and strip
-state, ``s0``, the configuration bus, the read-ahead, the frame error
-counter) therefore takes the beat from the beat register and the
-acceptance from a copy of ``pix_ready``, both flip-flops at the west
-edge. The flip-flop on the pin then drives nothing else, and no path
-from a port reaches a register outside the west strip. Logic that
+The pixel port ends at the west edge, in ``beat_port``. The ingress
+decides in the cycle before acceptance whether it can take the
+presented beat, and the flip-flop ``ready_q`` carries that decision to
+``pix_ready``. A beat register takes bits 53:0 of a beat in the cycle in
+which it is first presented, a valid bit follows it until it goes on,
+and the decision flags (kept, discarded, strip start, write, read) are
+registered with the decision. A copy of the decision, ``beat_ready``,
+lets the beat in the register go on. Because a presented beat must hold
+while ``pix_ready`` is low, and ``ready_q`` rises only from a decision
+on the presented beat, the beat register holds the accepted beat in
+every cycle in which a decided beat is accepted. Every update when a
+beat goes on (line and strip state, ``s0``, the configuration bus, the
+read-ahead, the frame error counter) therefore takes the beat from the
+beat register and the strobe from ``beat_ready``, both flip-flops at the
+west edge. ``ready_q`` drives only the gate in front of the pin, and no
+path from a port reaches a register outside the west strip. Logic that
 acts on a waiting beat before its acceptance (refetch requests, the
 markers ahead of a strip start or a restarted line) also reads the beat
 register, one cycle after the beat is first presented.
@@ -94,20 +92,22 @@ register, one cycle after the beat is first presented.
 Classifier writes run at up to one a cycle. A third flip-flop beside
 ``pix_ready``, ``grant``, opens a window of one cycle in which a
 presented write to 0x0010 to 0x008F (a classifier write) is taken at
-once. The pin ``pix_ready`` is the OR of its flip-flop and
-``take_now``: ``grant`` and ``pix_valid`` and a decode of bits 49:48
-and 15:4 of ``pix_data`` (and the beat register empty, or its held
-write going on). So the block never takes a beat that it has not seen,
+once. The pin ``pix_ready`` is the OR of ``ready_q`` and ``take_now``,
+which is ``grant`` and ``pix_valid`` and a decode of bits 49:48 and 15:4
+of ``pix_data``. So the block never takes a beat that it has not seen,
 and any other beat presented in the window waits for its own decision.
 ``grant`` is set when a classifier write goes on and no new beat enters
 the beat register beside it, or when the classifier write taken or held
-in this cycle is decided to go on at the next edge. A beat taken in the
-window enters the beat register as a held beat (flag ``held``), and the
-ingress decides on it in the same cycle from the pins. If the decision
-is yes, it goes on at the next edge, one edge after its acceptance, and
-the next window opens. If no (a queued coefficient read, a memory test),
-it stays held, ``pix_ready`` stays low, and the ingress decides again in
-each cycle from the beat register. Only a held beat is ever decided from
+in this cycle is decided to go on at the next edge. The beat register
+is then empty at the window's edge, or its held write goes on at that
+edge, and ``ready_q`` is low, which simulation asserts. A beat taken
+in the window enters the beat register as a held beat (flag ``held``),
+and the ingress decides on it in the same cycle from the pins. If the
+decision is yes, it goes on at the next edge, one edge after its
+acceptance, and the next window opens. If no (the read-ahead issues a
+queued coefficient read in that cycle), it stays held, ``pix_ready``
+stays low, and the ingress decides again in each cycle from the beat
+register. Only a held beat is ever decided from
 the beat register, and a held beat is always a classifier write.
 
 While a held write goes on, the new beat at the pins is decided in the
@@ -124,13 +124,18 @@ issues a queued coefficient read only in a cycle in which no beat goes
 on or only a classifier write, which reaches no bank, and no decision
 is yes in that cycle, so a run of classifier writes yields one cycle to
 each queued read. ``held`` keeps the ingress busy, so the calibration
-branch stays awake for a held beat; a window lasts one cycle and always
-follows a cycle in which the ingress was busy.
+branch stays awake for a held beat. A window lasts one cycle and always
+follows a cycle in which the ingress was busy, so it never keeps the
+branch awake by itself.
 
 The path from the pixel port through ``take_now`` to ``pix_ready`` is
-timed against both port budgets, 3.5 ns in and 3.5 ns out, and the
-flip-flops that feed it (``grant``, ``held``, ``beat_valid``,
-``beat_ready``) sit with the other port registers at the west edge.
+timed against both port budgets. Of the 8.695 ns period, 3.5 ns go to
+the source, 3.5 ns to the receiver of ``pix_ready`` and 0.26 ns to clock
+uncertainty, which leaves 1.435 ns inside the block at the slow corner,
+less the 5% derate. The decode is an input buffer, a few gates and the
+output buffer, placed between the pins. ``ready_q`` and ``grant``, the
+flip-flops that also feed ``pix_ready``, sit with the other port
+registers at the west edge.
 
 The decode logic in front of the port registers spans the strip, so a
 weak gate can end up driving a long wire. The placement puts a buffer
@@ -262,18 +267,20 @@ write to a classifier register (ND_TEST to OUTPUT_BIAS) is flagged with
 ``cfg_line`` as well and enters the write line, ``write_line``, a delay
 line of its own beside the stage registers. The line moves the flag,
 the low byte of the address and the data one stage an edge, so a write
-token keeps the slot of its beat, two stages from the pixels on either
-side. No write waits for earlier pixels to leave the pipeline.
+token keeps the slot of its beat: at least two stages behind the pixel
+ahead of it, and at least one stage ahead of the pixel behind it. No
+write waits for earlier pixels to leave the pipeline.
 
 A write lands at edge ``e`` when the register holds the new value from
 edge ``e`` on. Such a register takes the write from stage ``e - 1`` of
 the line, where the ``cfg_we`` cycle counts as stage 0. Let ``U`` be the
 edges, counted from a pixel's acceptance, at which stage registers load
-through logic that reads the register. Beats are accepted at least two
-edges apart, so a write that lands at ``e`` leaves the old value to
+through logic that reads the register. A write goes on at least two
+edges after the pixel ahead of it and at least one edge before the
+pixel behind it, so a write that lands at ``e`` leaves the old value to
 every edge of the pixels ahead and the new value to every edge of the
-pixels behind exactly when ``max(U) - 2 <= e <= min(U) + 1``. Each
-register takes its write at the first edge that reads it:
+pixels behind exactly when ``max(U) - 2 <= e <= min(U)``. Each register
+takes its write at the first edge that reads it:
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +335,8 @@ compares them, which is why nodes 1 and 2 are read with node 0 at edge
 6 and the last level's nodes at edge 9. Simulation asserts the rule for
 every group: no pixel is in ``s3`` when an ND_TEST write lands, in
 ``s5`` when a HIDDEN_WEIGHT write lands or in ``s8`` when an
-OUTPUT_WEIGHT write lands, and no pixel comes within one stage of a
-write token.
+OUTPUT_WEIGHT write lands, no pixel is in the stage of a write token,
+and no pixel is one stage ahead of one.
 
 The line ends at stage 9 and keeps only the data bits that a later
 stage reads: 32 up to stage 5, 24 from stage 6 to 8 at six hidden units
