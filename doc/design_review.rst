@@ -460,3 +460,74 @@ block.
      - Placement buffers every net of the input ports' logic that is
        slower than 0.3 ns at the slow corner.
      - ``make handoff`` (model comparison, 3.3 ps); runs 15 and 16
+
+Review of the classifier-write window
+-------------------------------------
+
+The third attempt at the cost of the register beats takes a presented
+classifier write in a one-cycle window behind another, decoded at the
+pins, so that no beat is taken unseen. The changed documents and RTL
+were reviewed against the requirements with concrete cases worked cycle
+by cycle: runs of writes inside lines followed by a continuing pixel, a
+line start, a strip start, a restarted line and a short line end;
+runs ending with a read, a locked write and an end of strip; queued
+coefficient reads under a run; reset and the memory test around a held
+write; the calibration branch's clock gate; the write line's order. It
+found no fault in the window's logic and the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4
+     - The new path from ``pix_data`` to ``pix_ready`` has 1.435 ns
+       inside the block at the slow corner, and the address pins that
+       the window decodes lie about 200 um from ``pix_ready``. Nothing
+       showed that it closes.
+     - serious
+     - The decode reads only ``grant``, ``pix_valid`` and the pins, so
+       it is placed between them (see R6). The routed layout is timed
+       on that path.
+     - sign-off timing of run 17
+   * - R5
+     - The interface and integration documents still said that every
+       output is driven by a register and that no combinational path
+       joins two ports.
+     - serious
+     - Both name the path, its budgets and the rule that the source
+       must not form ``pix_valid`` or ``pix_data`` from ``pix_ready`` in
+       the same cycle. The timing model carries the arcs.
+     - ``make handoff`` (model comparison); run 18
+   * - R6
+     - ``take_now`` also required the beat register to be free, which
+       always holds while ``grant`` is set. The term put the most
+       loaded port flip-flops on the pin path and left an equivalent
+       mutant.
+     - minor
+     - The term is removed and asserted instead.
+     - assertion in ``beat_port``, seen to fail on a copy whose
+       ``grant`` ignores a captured beat (all twelve runs)
+   * - R7
+     - The specification still gave the write line's order as two
+       stages from the pixels on either side, with
+       ``max(U) - 2 <= e <= min(U) + 1``. With a pixel one edge behind
+       a token it is ``max(U) - 2 <= e <= min(U)``, which every tap
+       meets, since each lands at ``min(U)``.
+     - document
+     - Corrected, with the simulation rule that no pixel is in the stage
+       of a token or one stage ahead of it.
+     - ``test=classifier`` (the classifier's assertions)
+   * - R8
+     - The documents said that a memory test can hold a taken write,
+       which cannot happen, and did not say that a write taken in a
+       window at ``e3`` of a reset never goes on.
+     - document
+     - Only a queued coefficient read holds a taken write. The lost
+       write is stated. It cannot be seen, because every register that
+       it could write is cleared at ``e4``.
+     - ``test=reset``
