@@ -42,10 +42,34 @@ proc path_margin {text name direction check} {
   return [expr {$check eq "max" ? $limit - $data : $data - $limit}]
 }
 
+# Delay of a path from an input port straight to an output port
+proc through_delay {text name check} {
+  set start ""
+  set end ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[\^v]\s+\S+\s+\((in|out)\)} $line -> delay time side]} {
+      if {$side eq "in" && $start eq ""} {
+        set start $time
+      } elseif {$side eq "out"} {
+        set end $time
+      }
+    }
+  }
+  if {$start eq "" || $end eq ""} {
+    error "port_timing: cannot read the $check path from $name straight to an output"
+  }
+  return [expr {$end - $start}]
+}
+
 # Write the setup and hold margin of the worst path through each port
-# The report gives one path for each path group (a removal check apart from
-# a data check), so the worst of them is kept. The flat block and its model
-# are probed alike.
+# The report lists the worst paths of each path group (a removal check apart
+# from a data check), and the worst margin of the register paths is kept.
+# A path from an input port straight to an output port has no register to
+# refer to, so its delay between the two ports is kept on a line of its own
+# (the longest for max, the shortest for min). Its slack would not serve:
+# the flat block derates the reference register's latency early on one side
+# and late on the other, which the model, timed from the clock pin, has not.
+# The flat block and its model are probed alike.
 proc write_port_timing {ports path} {
   set out [open $path w]
   foreach port $ports {
@@ -53,9 +77,9 @@ proc write_port_timing {ports path} {
     set direction [get_property $port direction]
     foreach check {max min} {
       if {$direction eq "input"} {
-        set report [list report_checks -from $port -path_delay $check -digits 4]
+        set report [list report_checks -from $port -path_delay $check -digits 4 -group_path_count 100 -endpoint_path_count 1]
       } else {
-        set report [list report_checks -to $port -path_delay $check -digits 4]
+        set report [list report_checks -to $port -path_delay $check -digits 4 -group_path_count 100 -endpoint_path_count 100]
       }
       with_output_to_variable text $report
       if {[string first "slack" $text] < 0} {
@@ -63,18 +87,33 @@ proc write_port_timing {ports path} {
         continue
       }
 
-      # Read each path of the report, one for each path group
+      # Read each path of the report
       set margin ""
+      set through ""
       foreach path [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+        if {[regexp {^\s*\S+ \(input port} $path] && [regexp {Endpoint: \S+ \(output port} $path]} {
+          set delay [through_delay $path $name $check]
+          if {$through eq "" || ($check eq "max" && $delay > $through) || ($check eq "min" && $delay < $through)} {
+            set through $delay
+          }
+          continue
+        }
         set path_margin [path_margin $path $name $direction $check]
         if {$margin eq "" || $path_margin < $margin} {
           set margin $path_margin
         }
       }
-      if {$margin eq ""} {
+      if {$margin eq "" && $through eq ""} {
         error "port_timing: no $check path through $name"
       }
-      puts $out [format "%s %s %s %.4f" $name $direction $check $margin]
+      if {$margin eq ""} {
+        puts $out "$name $direction $check none"
+      } else {
+        puts $out [format "%s %s %s %.4f" $name $direction $check $margin]
+      }
+      if {$through ne ""} {
+        puts $out [format "%s through %s %.4f" $name $check $through]
+      }
     }
   }
   close $out

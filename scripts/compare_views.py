@@ -20,9 +20,11 @@ def read_ports(path):
     margins = {}
     for number, line in enumerate(open(path), start=1):
         fields = line.split()
-        if len(fields) != 4 or fields[1] not in ("input", "output") or fields[2] not in ("max", "min"):
+        if len(fields) != 4 or fields[1] not in ("input", "output", "through") or fields[2] not in ("max", "min"):
             fail("%s line %d is not 'port direction check margin': %r" % (path, number, line.strip()))
-        margins[(fields[0], fields[2])] = (fields[1], None if fields[3] == "none" else float(fields[3]))
+        # a path from an input straight to an output is kept apart, by its delay
+        port = fields[0] + ">" if fields[1] == "through" else fields[0]
+        margins[(port, fields[2])] = (fields[1], None if fields[3] == "none" else float(fields[3]))
     if not margins:
         fail("%s holds no ports" % path)
     return margins
@@ -56,7 +58,8 @@ def main():
         fail("no view to compare")
 
     lines = ["Port margins referred to the clock pin, flat block on extracted parasitics against its model, in ns",
-             "(max: setup margin, min: hold margin; a negative hold margin at an input is a minimum outside delay)", "",
+             "(max: setup margin, min: hold margin; a negative hold margin at an input is a minimum outside delay;",
+             "PORT> is the longest (max) or shortest (min) delay from that port straight to an output port)", "",
              "%-12s %-14s %-5s %9s %9s %8s" % ("view", "port", "check", "block", "model", "diff")]
     worst, failed = 0.0, []
     for name, block_path, model_path in arguments.pair:

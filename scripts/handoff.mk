@@ -136,7 +136,7 @@ $(HANDOFF)/stowe_csc_$(1)_$(2).lib: $(HANDOFF)/stowe_csc_$(2).spef $(HANDOFF_FLO
 	cp $(HANDOFF_WORK)/views/stowe_csc_$(1)_$(2).lib $$@
 	$$(call record,$$@,$$(HANDOFF_COMMIT),flow/timing_view.tcl in $(1) mode at $(2) on stowe_csc_$(2).spef)
 
-$(HANDOFF_WORK)/views/ports_$(1)_$(2).model.txt: $(HANDOFF)/stowe_csc_$(1)_$(2).lib $(HANDOFF)/stowe_csc.lef flow/view_check.tcl
+$(HANDOFF_WORK)/views/ports_$(1)_$(2).model.txt: $(HANDOFF)/stowe_csc_$(1)_$(2).lib $(HANDOFF)/stowe_csc.lef flow/view_check.tcl flow/port_timing.tcl
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_OUT=$(HANDOFF_WORK)/views VIEW_LEF=$(HANDOFF)/stowe_csc.lef $$(HANDOFF_ENV) $$(ROUTER) flow/view_check.tcl 2>&1 \
 	  | tee $(HANDOFF_WORK)/logs/view_check_$(1)_$(2).log
 	test -s $$@
