@@ -191,12 +191,18 @@ def main():
     audit = args.audit or os.path.join(args.signoff, AUDIT)
     if not os.path.exists(audit):
         fail("no audit %s" % audit)
+    # A row without a pin names the input port of a path that runs straight
+    # to an output port, with no register to place
     registers = []
+    through = []
     for line in open(audit):
         if line.startswith("port_register\t"):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 2 or "/" not in fields[1]:
+            if len(fields) != 2 or not fields[1]:
                 fail("unreadable row %r in %s" % (line.strip(), audit))
+            if "/" not in fields[1]:
+                through.append(fields[1])
+                continue
             inst = fields[1].rsplit("/", 1)[0]
             if inst not in registers:
                 registers.append(inst)
@@ -212,6 +218,12 @@ def main():
 
     widths, directions = read_lefs()
     layout = Layout(args.def_path)
+    for port in through:
+        if layout.ports.get(port, ("",))[0] != "INPUT":
+            fail("row %r of %s is neither a register pin nor an input port of %s" % (port, audit, args.def_path))
+    if through:
+        print("port_registers: %d rows name an input port whose path runs straight to an output, with no register: %s"
+              % (len(through), ", ".join(through)))
     sides = port_sides(layout, directions, set(args.quiet_ports.split(",")))
     x0, _, x1, _ = layout.die
 
