@@ -3,19 +3,22 @@ Stowe-CSC integration guide
 
 Stowe-CSC is delivered as one hard block, ``stowe_csc``, for the payload
 processor's die, which carries three of them. The block is flat, holds
-ten SRAMs and 50,377 placed cells (fill, decap and tap cells aside), and
+ten SRAMs and 50,971 placed cells (fill, decap and tap cells aside), and
 runs on one clock at 115 MHz. This guide gives what you need to place,
 supply, clock, time and test it in the chip. The ports and the
 behaviour behind them are described in the Stowe-CSC interface
 document.
 
-Every figure below comes from the layout of commit e2d59d0 (run 15 in
+Every figure below comes from the layout of commit 91a9a82 (run 17 in
 the layout runs, ``make signoff`` from a clean checkout), built with
 ``make final`` and measured on it by ``make handoff`` and by the
-sign-off's checks, unless another source is named. The package was
-built in a second clean checkout of the same commit, whose layout came
-out identical, byte for byte in its DEF. This is release 1.1, and it
-supersedes the package of release 1.0 (commit 3db2183). The manifest of
+sign-off's checks, unless another source is named. The package was built
+from commit 303701e in a second clean checkout, whose layout came out
+identical, byte for byte in its DEF. That commit changes only how the
+timing models are compared with the block. The manifest names commit
+4d5b4af, which differs from 91a9a82 only in the Stowe-CSC design review,
+for the files taken from the layout. This is release 1.2, and it
+supersedes the package of release 1.1 (commit e2d59d0). The manifest of
 each package names the layout that it was built from.
 
 The hand-off package
@@ -75,7 +78,7 @@ The logic fills the band and the west and east strips.
 Some shapes of the block reach beyond its outline. The TopMetal1 straps
 end 0.63 um beyond the north and south edges and the edge rows' Metal1
 rails 0.22 um, and the N-well reaches 0.39 um beyond the north edge,
-0.27 um beyond the west edge and 0.29 um beyond the east edge. The
+0.27 um beyond the west edge and 0.30 um beyond the east edge. The
 abstract's obstructions reach 0.63 um beyond the outline for the same
 reason. Keep your own shapes on those layers at least the rule's
 spacing plus 0.63 um from the block's edges.
@@ -88,8 +91,9 @@ the west or east edge, with its centre 0.36 um inside the edge (x = 0.36
 or 2137.08 um). No signal pin is on the north or south edge, because
 SRAM rows lie under them. The pins lie between y = 525 and 902 um, in
 the central band. ``reports/pins.txt`` lists every pin with its centre.
-Most pins stand at other heights than in release 1.0, so a chip
-floorplan made for that release must take the table below.
+All pins but ``clk`` and ``pix_data[59:54]`` stand at other heights
+than in release 1.1, so a chip floorplan made for release 1.1 or 1.0
+must take the table below.
 
 .. list-table::
    :header-rows: 1
@@ -100,48 +104,39 @@ floorplan made for that release must take the table below.
    * - ``pix_data[63:0]``
      - west
      - 525.84 to 901.32
-   * - ``scan_in[7:3]``
-     - west
-     - 556.08 (bit 7) to 561.12 (bit 3)
-   * - ``scan_en``
-     - west
-     - 654.36
    * - ``pix_valid``, ``pix_ready``
      - west
-     - 655.62, 661.92
+     - 566.16, 564.90
+   * - ``scan_en``
+     - west
+     - 567.42
    * - ``rst_n``, ``test_mode``
      - west
-     - 672.00, 678.30
+     - 610.26, 627.90
    * - ``scan_clk``
      - west
-     - 685.86
+     - 658.14
    * - ``clk``
      - west
      - 709.80
-   * - ``scan_in[2:0]``
+   * - ``scan_in[7:0]``
      - west
-     - 848.40 (bit 2) to 854.70 (bit 0)
-   * - ``cls_data[31:16]``
+     - 874.86 (bit 7) to 883.68 (bit 0)
+   * - ``cls_data[31:0]``
      - east
-     - 525.84 to 544.74
-   * - ``scan_out[7:0]``
-     - east
-     - 636.72 to 650.58
-   * - ``tile_valid``, ``tile_ready``
-     - east
-     - 649.32, 651.84
+     - 525.84 to 564.90
    * - ``cls_valid``, ``cls_ready``
      - east
-     - 653.10, 654.36
+     - 567.42, 566.16
    * - ``tile_data[63:0]``
      - east
-     - 740.04 to 882.42
-   * - ``cls_data[0]``
+     - 576.24 to 825.72
+   * - ``scan_out[7:0]``
      - east
-     - 746.34
-   * - ``cls_data[15:1]``
+     - 592.62 to 611.52
+   * - ``tile_valid``, ``tile_ready``
      - east
-     - 883.68 to 901.32
+     - 610.26, 609.00
 
 The pins of one group are not always in bit order, and the groups
 interleave where their ranges overlap. Take each pin's place from
@@ -207,13 +202,13 @@ its taps from ideal supplies, is given below. The specification allows
      - of 1.2 V
      - where (um)
    * - ``VDD``
-     - 9.19 mV
-     - 0.77%
-     - (1797.6, 366.7), east strip beside the south SRAMs
+     - 7.80 mV
+     - 0.65%
+     - (2133.1, 517.9), east strip at the east edge
    * - ``VSS``
-     - 8.95 mV
-     - 0.75%
-     - (2125.9, 332.6), east strip at the east edge
+     - 8.71 mV
+     - 0.73%
+     - (2136.4, 529.0), output buffer at the east edge
 
 ``reports/ir_VDD.png`` and ``reports/ir_VSS.png`` map the drop of each
 rail at that power.
@@ -224,7 +219,7 @@ Clocks
 ``clk`` runs at 115 MHz (8.695 ns) and enters on the west edge at
 y = 709.80 um. Inside the edge it reaches the clock mux and the five
 root gates, which are placed fixed in a column beside the pin, and the
-tree is built below them. ``scan_clk`` enters 24 um below ``clk``,
+tree is built below them. ``scan_clk`` enters 52 um below ``clk``,
 reaches the same mux and is used only with ``test_mode`` high, at up to
 20 MHz (50 ns). Route both pins as clocks from your own tree.
 
@@ -245,47 +240,47 @@ registers.
      - SRAMs (ns)
    * - func (``clk``)
      - slow
-     - 2.373 to 3.403
-     - 1.031
-     - 2.631
-     - 1.580 to 2.026
+     - 2.533 to 3.589
+     - 1.056
+     - 2.785
+     - 1.612 to 1.916
    * - func (``clk``)
      - typ
-     - 1.506 to 2.306
-     - 0.800
-     - 1.698
-     - 1.014 to 1.401
+     - 1.626 to 2.377
+     - 0.751
+     - 1.781
+     - 1.031 to 1.284
    * - func (``clk``)
      - fast
-     - 1.028 to 1.651
-     - 0.623
-     - 1.160
-     - 0.686 to 1.007
+     - 1.109 to 1.649
+     - 0.540
+     - 1.207
+     - 0.690 to 0.900
    * - shift (``scan_clk``)
      - slow
-     - 2.286 to 3.316
-     - 1.031
-     - 2.544
-     - 1.493 to 1.939
+     - 2.447 to 3.503
+     - 1.056
+     - 2.699
+     - 1.526 to 1.830
    * - shift (``scan_clk``)
      - typ
-     - 1.450 to 2.249
-     - 0.799
-     - 1.642
-     - 0.957 to 1.344
+     - 1.568 to 2.319
+     - 0.750
+     - 1.723
+     - 0.974 to 1.226
    * - shift (``scan_clk``)
      - fast
-     - 0.989 to 1.612
-     - 0.623
-     - 1.121
-     - 0.647 to 0.968
+     - 1.070 to 1.610
+     - 0.540
+     - 1.168
+     - 0.652 to 0.861
 
 These figures come from the view sessions, which leave the driver of
 the clock pin to the chip. The sign-off times the block on its own
 extraction and with the SDC's ``sg13g2_buf_4`` on every input, the
-clock pins included, and finds mean arrivals of ``clk`` of 2.670,
-1.724 and 1.175 ns at the three corners, 15 to 39 ps later. Its port
-registers are clocked within 0.195 ns of that mean at the slow corner,
+clock pins included, and finds mean arrivals of ``clk`` of 2.827,
+1.807 and 1.223 ns at the three corners, 16 to 42 ps later. Its port
+registers are clocked within 0.251 ns of that mean at the slow corner,
 against 0.5 ns allowed.
 
 Port budgets
@@ -295,13 +290,13 @@ Every input is sampled by a register and every output is driven by a
 register, except ``pix_ready``. In the one-cycle window behind a
 classifier write it also follows ``pix_valid`` and bits 49:48 and 15:4
 of ``pix_data`` through logic (see the interface document, Input
-beats), so the timing model has arcs from those pins to ``pix_ready``.
-That path uses the budgets of both ports, and the source must not form
-``pix_valid`` or ``pix_data`` from ``pix_ready`` in the same cycle. The block's SDC
-gives the time that the chip may use outside the block. Each budget is
-counted from the clock edge at the block's reference register, which
-is the edge at the clock pin delayed by the reference in the clock
-table above.
+beats), so the timing models carry arcs from those pins to
+``pix_ready``. That path uses the budgets of both ports, and the source
+must not form ``pix_valid`` or ``pix_data`` from ``pix_ready`` in the
+same cycle. The block's SDC gives the time that the chip may use
+outside the block. Each budget is counted from the clock edge at the
+block's reference register, which is the edge at the clock pin delayed
+by the reference in the clock table above.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +329,43 @@ table above.
      - every port
      - 20.0 (40% of 50 ns)
      - 0.0
+
+The delay from ``pix_valid`` and ``pix_data`` to ``pix_ready`` is
+given below for func, on the flat block and on the model
+(``reports/views.txt``). The longest path starts at ``pix_valid`` and
+the shortest at ``pix_data``. The shift views agree within 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - longest, block (ns)
+     - longest, model (ns)
+     - shortest, block (ns)
+     - shortest, model (ns)
+   * - slow
+     - 1.061
+     - 1.063
+     - 0.634
+     - 0.634
+   * - typ
+     - 0.654
+     - 0.656
+     - 0.392
+     - 0.392
+   * - fast
+     - 0.419
+     - 0.421
+     - 0.259
+     - 0.259
+
+Your source of ``pix_valid`` and ``pix_data`` and your receiver of
+``pix_ready`` therefore share one cycle with this path. Keep each side
+within its budget of 3.5 ns. Your source must drive its pins within
+3.5 ns of the reference edge, and your receiver may take at most 3.5 ns
+from ``pix_ready`` to its register, setup included. With both budgets
+used in full, the sign-off meets the path with 0.367 ns to spare in
+func at the slow corner.
 
 Outputs are loaded with 20 fF, and inputs are driven by an
 ``sg13g2_buf_4`` in the block's own timing. The timing models leave the
@@ -370,9 +402,9 @@ the east edge, and no chain inverts.
 
    * - chains
      - flip-flops each
-   * - 0, 2, 3, 5, 7
+   * - 0 to 6
      - 969
-   * - 1, 4, 6
+   * - 7
      - 968
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``rst_n`` high,
@@ -413,24 +445,24 @@ load, because the pipeline stands still.
      - memory test
      - full load
    * - total power (mW)
-     - 22.43
-     - 33.78
+     - 22.25
+     - 33.01
    * - SRAMs (mW)
-     - 12.16
+     - 12.15
      - 0.21
    * - worst drop, ``VDD`` (mV)
-     - 2.30, 0.31 of full load's
-     - 7.36
+     - 1.96, 0.31 of full load's
+     - 6.24
    * - worst drop, ``VSS`` (mV)
-     - 2.35, 0.33 of full load's
-     - 7.16
+     - 2.12, 0.30 of full load's
+     - 6.97
 
 The test's worst drop lies beside the clock entry on the west edge,
-near y = 711 to 722 um and far from the taps. Its power comes from the
+near y = 696 to 699 um and far from the taps. Its power comes from the
 first March C- pass of the bist run (25,800 to 110,900 ns), at the
 typical corner. The SRAMs then draw 59 times their full-load power, but
 the cells draw about a third of theirs, so the test's total stays at
-66% of full load.
+67% of full load.
 
 Power modes
 -----------
@@ -449,28 +481,28 @@ activity of each testbench run's steady traffic.
      - clock network (mW)
      - cells against full load
    * - full load (``workload``)
-     - 33.78
-     - 33.58
+     - 33.01
+     - 32.80
      - 0.21
-     - 10.43
+     - 10.06
      -
    * - idle
-     - 1.53
-     - 1.53
+     - 1.41
+     - 1.41
      - 0.003
-     - 1.38
-     - 4.5% (at most 15%)
+     - 1.25
+     - 4.3% (at most 15%)
    * - 512-pixel window
-     - 9.96
-     - 9.93
+     - 9.67
+     - 9.64
      - 0.03
-     - 3.72
-     - 29.6% (at most 45%)
+     - 3.53
+     - 29.4% (at most 45%)
    * - memory test
-     - 22.43
-     - 10.26
-     - 12.16
-     - 4.89
+     - 22.25
+     - 10.10
+     - 12.15
+     - 4.81
      -
 
 In idle every root gate is closed, and the clock network up to them is
@@ -504,43 +536,45 @@ How the views are built and checked
        libraries at that corner alone, from the mode's SDC without its
        driver lines, on that corner's parasitics from the package
      - setup and hold margins at 12 ports in func and 9 in shift,
-       timed on the flat block and again on the model in a top that
-       holds only the abstract and the model, with the same SDC and
-       the same parasitics. They must agree within 10 ps, and agreed
-       within 3.3 ps.
+       and the delay of the path from ``pix_valid`` and ``pix_data``
+       to ``pix_ready`` on a line of its own, timed on the flat block
+       and again on the model in a top that holds only the abstract and
+       the model, with the same SDC and the same parasitics. They must
+       agree within 10 ps, and agreed within 6.0 ps (the path within
+       2.2 ps).
    * - netlist
      - the final layout
      - eight chains traced from ``scan_out`` back to ``scan_in``, all
-       7,749 scan flip-flops on them
+       7,751 scan flip-flops on them
    * - parasitics
      - the flow's last extraction, with the platform's rules and the
        kit's cut resistances, as the sign-off extracts
-     - the sign-off's parasitics check finds every one of the 51,023
+     - the sign-off's parasitics check finds every one of the 51,617
        loaded nets annotated in its own extraction of the same layout
    * - constraints
      - the block's SDC of each mode, as the sign-off reads it
-     - the sign-off's sdc, constrained and exceptions checks (run 15)
+     - the sign-off's sdc, constrained and exceptions checks (run 17)
 
 The three parasitics files hold one extraction. The slow and fast files
 differ from the typical one only in the capacitance unit, 1.12 and
 0.88 pF against 1 pF, so read them with a tool that honours the
-``*C_UNIT`` line. Their wire capacitance at the slow corner is 895.0 pF,
-2.1% more than the 876.3 pF of the sign-off's own extraction, which
+``*C_UNIT`` line. Their wire capacitance at the slow corner is 885.2 pF,
+2.1% more than the 866.9 pF of the sign-off's own extraction, which
 uses another extraction engine.
 
 Open points
 -----------
 
-The whole sign-off of this layout (run 15) passes every check, DRC and
-LVS with the kit's decks included, with a setup slack of 0.112 ns in
-func at the slow corner and a hold slack of 0.092 ns in shift at the
-fast corner. Its one open item is the cleaned-latency goal of
-``test=classifier`` (165 cycles against 64), which that run's register
-beats between the pixels a code depends on cause (see the README). The
-starting utilization of the frozen outline is 57.3% against the 56%
-target.
+The whole sign-off of this layout (run 17) passes every check, DRC and
+LVS with the kit's decks included, with a setup slack of 0.171 ns in
+func at the slow corner and a hold slack of 0.105 ns in func and shift
+at the fast corner. Its one open item is the cleaned-latency goal of
+``test=classifier`` (99 cycles against 64), which that run's register
+beats between the pixels a code depends on cause (see Open items in the
+README). The starting utilization of the frozen outline is 57.3%
+against the 56% target.
 
 Release 1.0 holds fault R2 of the design review, in which the second
 pixel of a line that follows a COEF_COMMIT and classifier writes waits
-four cycles longer than the interface document allows. Release 1.1 is
-free of it, because commit 02950b7 fixes it.
+four cycles longer than the interface document allows. Releases 1.1
+and 1.2 are free of it, because commit 02950b7 fixes it.
