@@ -273,8 +273,9 @@ starting utilization of the frozen outline is now above 56%.
      - The interface states the cleaned bounds from the acceptance of
        the last pixel that a code depends on, and derives the line
        period form from them with the cost of each kind of beat.
-     - cleaned latency figure of every run; ``test=classifier`` (165,
-       from bursts of up to 67 writes inside lines)
+     - cleaned latency figure of every run; ``test=classifier`` (99,
+       from bursts of up to 67 writes inside lines, 165 before the
+       write window of run 17)
    * - W4
      - The write table did not match the RTL: a tree level looks up its
        node's children an edge early, and the hidden weights are read
@@ -388,7 +389,7 @@ from run 08 on record the figures before and after.
      - Writes travel in order down the write line (W2 to W4). What is
        left is the input time of the run's own register beats between
        the pixels a code depends on.
-     - ``test=classifier`` (165); run 08
+     - ``test=classifier`` (165 in run 08, 99 since run 17)
    * - S5
      - No run injected a memory fault or used test mode, so the memory
        test's fail and clear paths and the early-reset bypass could

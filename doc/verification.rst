@@ -412,22 +412,17 @@ fails as well. The folders are ``$(BUILD)/signoff-power-idle`` and
 gate-activity-fails`` copies both runs, gives the first calibration
 stage gate of the idle run and the low staging gate and a write-line
 gate of the window run the activity of ``clk``, stops a pixel-port
-gate, and must see the script fail on each. On the release layout
-(run 13) no gate of 312 opens in the idle run, and in the window run
-the 16 memory-test, 5 staging and 102 configuration gates stay shut
-over 95,234 cycles while the pixel-port gates open 12,288 and 24,576
-times.
+gate, and must see the script fail on each. On the layout of release
+1.2 (run 17) no gate of 312 opens in the idle run's 20,000 cycles, the
+root gates included, and in the window run the 16 memory-test, 5
+staging and 102 configuration gates stay shut over 95,234 cycles while
+the pixel-port gates open 12,288 and 24,576 times.
 
 The strip-setting copies of ``CLOUD_CLASSES`` and ``DROP_THRESHOLD`` are
 loaded when a strip starts, so they are not in the window run's closed
 set. A leaf gate held open under a closed root shows no edge in either
 run, so these rules find an enable that opens a gate without work, not
 one that stays open while its root runs.
-
-On the final layout both runs pass. No gate of the idle run opens in its
-window of 20,000 cycles, the root gates included, and in the window run
-the 16 memory-test gates, the 5 staging and read-back gates and the 92
-configuration gates stay closed over 92,983 cycles.
 
 Mutants
 -------
