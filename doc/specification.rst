@@ -613,11 +613,11 @@ long, which leaves a west strip of 203 um and an east strip of 361 um,
 and the central band is 417 um high between the inner rows.
 
 The floorplan now takes this outline as fixed figures and reports the
-utilization that results. The current netlist has 785,575 um2 of cells
+utilization that results. The current netlist has 785,626 um2 of cells
 at scan size in 1,371,463 um2 of free area, a starting utilization of
 57.3% against the 56% of the rule. The extra cells are the beat
 register, the write line and synthesis of the changed units (see finding W6
-of the design review). They place at 60.8% and route
+of the design review). They place at 61.1% and route
 with no overflow, so the outline stays frozen and the 57.3% is listed
 as a deviation.
 

@@ -163,3 +163,30 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,229,413
+   * - :doc:`17 <17_write_window>`
+     - 91a9a82
+     - GDS, whole sign-off and own checks (one failed)
+     - 0.171
+     - 0
+     - 0.105
+     - none
+     - 0, 0
+     - 2,225,223
+   * - :doc:`18 <18_signoff>`
+     - 4f7711f
+     - GDS, whole sign-off and own checks
+     - 0.171
+     - 0
+     - 0.105
+     - none
+     - 0, 0
+     - 2,225,223
+   * - :doc:`19 <19_release>`
+     - 4f7711f
+     - release sign-off and hand-off
+     - 0.171
+     - 0
+     - 0.105
+     - none
+     - 0, 0
+     - 2,225,223
