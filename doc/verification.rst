@@ -175,6 +175,27 @@ The last classifier write of the default registers (OUTPUT_BIAS 3 at
 0x008B) opens a window, and the damaged copy takes the CLOUD_CLASSES
 write behind it.
 
+The rule that a window finds the beat register free is an assertion in
+``beat_port``. It fails on a copy whose ``grant`` also opens beside a
+beat that enters the register (``line_going && !capture`` replaced by
+``line_going``) in ``classifier``, with ``beat_port: window open while
+the beat register is busy``, when the testbench is built with
+assertions on.
+
+These checks have known limits:
+
+- No run requires a window to open. A block that never opened one
+  passes every handshake check, and shows only in the take count and
+  in the cleaned latency of ``classifier`` (165 instead of 99).
+- The waits that count from a classifier write are not timed, as said
+  above.
+- The test-mode form of the window rule shares its rule with the
+  functional check, which was seen to fail, and was not seen to fail on
+  its own.
+- The 0.1 ns before the edge is enough only in a simulation without
+  cell delays, as every run here is (RTL, and netlists without their
+  timing).
+
 Case files
 ----------
 
