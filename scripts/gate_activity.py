@@ -85,7 +85,8 @@ def digest(path):
 
 
 def read_run(name, folder, gates, layout=None):
-    """Rising edges on each gate output within the run's power window."""
+    """Rising edges on each gate output within the run's power window, and
+    the activity of each gate's enable and test enable."""
     report_path = folder + "/report.json"
     activity_path = folder + "/activity/activity.tcl"
     try:
@@ -108,6 +109,7 @@ def read_run(name, folder, gates, layout=None):
         fail("%s gives no workload_ns" % report_path)
 
     density = {}
+    pins = {}
     try:
         lines = open(activity_path).read().splitlines()
     except OSError as error:
@@ -121,6 +123,8 @@ def read_run(name, folder, gates, layout=None):
         pin = match.group(1).replace("\\", "")
         if pin.endswith(".GCLK") or pin == "clk":
             density[pin.removesuffix(".GCLK")] = float(match.group(2))
+        elif pin.endswith(".u_cell.GATE") or pin.endswith(".u_cell.SCE"):
+            pins[pin] = (float(match.group(2)), float(match.group(3)))
 
     # Transitions per second over the window give the rising edges
     edges = {}
@@ -134,12 +138,40 @@ def read_run(name, folder, gates, layout=None):
         edges[gate] = (transitions + 1) // 2
     if missing:
         fail("%s has no GCLK activity for %d gates, first %s" % (activity_path, len(missing), missing[0]))
+
+    # An enable pin that is ever high, by its transitions or by the share of
+    # the window for which it is high
+    enables = {}
+    tests = {}
+    for gate in gates:
+        for pin, found in (("GATE", enables), ("SCE", tests)):
+            key = gate + ".u_cell." + pin
+            if key not in pins:
+                missing.append(key)
+                continue
+            found[gate] = pins[key]
+    if missing:
+        fail("%s has no activity for %d enable pins, first %s" % (activity_path, len(missing), missing[0]))
     clock = density.get("clk")
     if clock is None:
         fail("%s has no activity of clk" % activity_path)
     clock_edges = (round(clock * window_ns * 1e-9) + 1) // 2
     print("gate_activity: %s: %s, window of %.0f ns, %d clk edges" % (name, total, window_ns, clock_edges))
-    return edges
+    return edges, enables, tests
+
+
+def ever_high(activity):
+    transitions, duty = activity
+    return transitions > 0 or duty > 0
+
+
+def check_test_enables(name, tests):
+    """The runs are in functional mode, so no gate's test enable may rise."""
+    raised = sorted(gate for gate, activity in tests.items() if ever_high(activity))
+    print("  %s test enables of %d gates, %d ever high" % (name, len(tests), len(raised)))
+    for gate in raised:
+        report_fail("%s: the test enable of %s is high for %.2f%% of the window in functional mode"
+                    % (name, gate, 100 * tests[gate][1]))
 
 
 def show_busiest(name, edges):
@@ -149,7 +181,7 @@ def show_busiest(name, edges):
         print("  %8d  %s" % (count, gate))
 
 
-def check_idle(edges):
+def check_idle(edges, enables):
     roots = {gate: count for gate, count in edges.items() if ROOT.match(gate)}
     if len(roots) != 5:
         report_fail("idle: expected the five root gates, found %d" % len(roots))
@@ -161,8 +193,16 @@ def check_idle(edges):
     for gate, count in sorted(opened.items()):
         report_fail("idle: %s opened %d times with no work" % (gate, count))
 
+    # An enable held high below a closed root passes no edge in this run,
+    # but opens its branch whenever the root opens for other work
+    raised = sorted(gate for gate, activity in enables.items() if ever_high(activity))
+    print("  idle enables of %d gates, %d ever high" % (len(enables), len(raised)))
+    for gate in raised:
+        report_fail("idle: the enable of %s is high for %.2f%% of the window with no work"
+                    % (gate, 100 * enables[gate][1]))
 
-def check_window(edges):
+
+def check_window(edges, enables):
     for group, patterns in CLOSED_IN_WINDOW.items():
         members = [gate for gate in edges if any(re.search(pattern, gate) for pattern in patterns)]
         for pattern in patterns:
@@ -172,6 +212,9 @@ def check_window(edges):
         for gate in sorted(members):
             if edges[gate]:
                 report_fail("window: %s gate %s opened %d times while only pixels flow" % (group, gate, edges[gate]))
+            if ever_high(enables[gate]):
+                report_fail("window: the enable of %s gate %s is high for %.2f%% of the window while only pixels flow"
+                            % (group, gate, 100 * enables[gate][1]))
     for group, patterns in OPEN_IN_WINDOW.items():
         for pattern in patterns:
             members = [gate for gate in edges if re.search(pattern, gate)]
@@ -200,13 +243,15 @@ def main():
         fail("the idle and window runs have different clock gates, so they come from different layouts")
 
     # Count each run's edges
-    idle = read_run("idle", args.idle, idle_gates, layout)
+    idle, idle_enables, idle_tests = read_run("idle", args.idle, idle_gates, layout)
     show_busiest("idle", idle)
-    check_idle(idle)
+    check_idle(idle, idle_enables)
+    check_test_enables("idle", idle_tests)
 
-    window = read_run("window", args.window, window_gates, layout)
+    window, window_enables, window_tests = read_run("window", args.window, window_gates, layout)
     show_busiest("window", window)
-    check_window(window)
+    check_window(window, window_enables)
+    check_test_enables("window", window_tests)
 
     print("gate_activity: %d failed" % len(failures))
     return 1 if failures else 0
