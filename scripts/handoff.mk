@@ -1,7 +1,7 @@
 # Hand-off package, views and the whole sign-off
 
 .PHONY: handoff views signoff signoff-summary-fails power-runs power-ratios power-ratios-fails check-lef check-lef-fails \
-	check-gds check-gds-fails compare-views-fails manifest-fails picture placement-picture check-clock-entry check-clock-entry-fails
+	check-gds check-gds-fails spef-units-fails compare-views-fails manifest-fails picture placement-picture check-clock-entry check-clock-entry-fails
 
 # Refuse a layout folder apart from the build folder
 # The flow's stamps and netlist live in BUILD, so with FLOW pointed elsewhere
@@ -113,18 +113,31 @@ $(HANDOFF)/stowe_csc_%.sdc: constraints/%.sdc
 	cp $< $@
 	$(call record,$@,$(HANDOFF_COMMIT),cp $<)
 
-# Parasitics of each corner, as the flow's last extraction wrote them
-# The slow and fast files differ from the typical one only in their
-# capacitance unit, which carries the corner's scale.
+# Parasitics of each corner, from the flow's last extraction
+# The flow's slow and fast files differ from the typical one only in their
+# capacitance unit, which carries the corner's scale. The package folds that
+# scale into the values and keeps the standard unit of 1 pF, which every
+# reader takes.
 SPEF_slow = final_slow.spef
 SPEF_typ = final.spef
 SPEF_fast = final_fast.spef
-$(addprefix $(HANDOFF)/stowe_csc_,$(addsuffix .spef,$(VIEW_CORNERS))): $(HANDOFF)/stowe_csc_%.spef: $(HANDOFF_FLOW)/final.def
-	@mkdir -p $(HANDOFF)
+$(addprefix $(HANDOFF)/stowe_csc_,$(addsuffix .spef,$(VIEW_CORNERS))): $(HANDOFF)/stowe_csc_%.spef: $(HANDOFF_FLOW)/final.def scripts/spef_units.py
+	@mkdir -p $(HANDOFF)/reports
 	test -s $(HANDOFF_FLOW)/$(SPEF_$*)
-	cp $(HANDOFF_FLOW)/$(SPEF_$*) $@
-	grep -m 1 '^\*C_UNIT' $@
-	$(call record,$@,$(LAYOUT_COMMIT),flow/finish.tcl extract_corners writes $(SPEF_$*) (make final))
+	$(PYTHON) scripts/spef_units.py $(HANDOFF_FLOW)/$(SPEF_$*) -o $@ | tee $(HANDOFF)/reports/spef_$*.txt
+	grep -m 1 -x '\*C_UNIT 1 PF' $@
+	$(call record,$@,$(HANDOFF_COMMIT),scripts/spef_units.py on $(SPEF_$*) of flow/finish.tcl extract_corners (make final))
+	$(call record,$(HANDOFF)/reports/spef_$*.txt,$(HANDOFF_COMMIT),scripts/spef_units.py $(HANDOFF_FLOW)/$(SPEF_$*))
+
+# The unit fold must fail on a capacitance it cannot read and on a second unit line
+spef-units-fails: $(HANDOFF_FLOW)/final_slow.spef
+	@mkdir -p $(CHECKS)
+	awk '/^\*CAP/ && !done {print; getline; sub(/ [^ ]+$$/, " 1.2.3"); done = 1} {print}' $< > $(CHECKS)/spef_damaged_value.spef
+	! $(PYTHON) scripts/spef_units.py $(CHECKS)/spef_damaged_value.spef -o $(CHECKS)/spef_out.spef > $(CHECKS)/spef_damaged_value.log
+	grep "FAIL: .*'1.2.3' is not a number" $(CHECKS)/spef_damaged_value.log
+	sed '0,/^\*D_NET/s//*C_UNIT 1 PF\n&/' $< > $(CHECKS)/spef_damaged_unit.spef
+	! $(PYTHON) scripts/spef_units.py $(CHECKS)/spef_damaged_unit.spef -o $(CHECKS)/spef_out.spef > $(CHECKS)/spef_damaged_unit.log
+	grep "FAIL: .*a second \*C_UNIT line" $(CHECKS)/spef_damaged_unit.log
 
 # Timing view of each mode and corner, each in a session of its own, and its check
 define view_rules
