@@ -406,7 +406,9 @@ from run 08 on record the figures before and after.
      - minor
      - ``make gate-activity`` counts clock edges on every gated branch
        in the idle and window power runs and fails on a gate that opens
-       without work for its unit.
+       without work for its unit; it also fails on a gate enable that is
+       high in the idle run, where a closed root hides its edges, and on
+       a test enable that rises in functional mode.
      - ``make gate-activity``, ``make gate-activity-fails``
 
 Findings after release 1.0

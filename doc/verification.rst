@@ -407,7 +407,10 @@ switching activity that the sign-off's power check records for the idle
 and window runs (``activity/activity.tcl`` and ``report.json`` of each
 ``--out`` folder), finds every gate in the netlist that the run
 simulated (``layout/final.v``), and counts the rising edges of its
-``GCLK`` within the run's power window. It fails on the rules below.
+``GCLK`` within the run's power window. It also reads the activity of
+each gate's enable (``GATE``) and test enable (``SCE``): a pin counts as
+high when it has transitions or a non-zero share of the window high. It
+fails on the rules below.
 
 .. list-table::
    :header-rows: 1
@@ -415,35 +418,50 @@ simulated (``layout/final.v``), and counts the rising edges of its
    * - run
      - rule
    * - ``idle``
-     - no gate below the five root gates has an edge; the root gates
+     - no gate below the five root gates has an edge, and no gate's
+       enable, the root gates' included, is ever high; the root gates
        are listed with their edges
    * - ``window``
      - no gate of the memory test (``gclk_bist``, the status bank, the
        wrappers' BIST request, mode and fail registers), of coefficient
        staging and read-back, of a configuration register bank, the
-       configuration bus or the write line has an edge, and both gates
-       of the pixel port have edges
+       configuration bus or the write line has an edge or an enable that
+       is ever high, and both gates of the pixel port have edges
+   * - both
+     - no gate's test enable is ever high, since both runs are in
+       functional mode
 
-A group with no matching gate, a missing report or activity line, two
-runs with different gates, or a power check that ran another workload
-fails as well. The folders are ``$(BUILD)/signoff-power-idle`` and
-``-window``, which ``make power-ratios`` also uses. Set
-``ACTIVITY_IDLE`` and ``ACTIVITY_WINDOW`` to read others, and
-``ACTIVITY_LAYOUT`` to the DEF the runs must have been made on. ``make
-gate-activity-fails`` copies both runs, gives the first calibration
-stage gate of the idle run and the low staging gate and a write-line
-gate of the window run the activity of ``clk``, stops a pixel-port
-gate, and must see the script fail on each. On the layout of release
-1.2 (run 17) no gate of 312 opens in the idle run's 20,000 cycles, the
-root gates included, and in the window run the 16 memory-test, 5
-staging and 102 configuration gates stay shut over 95,234 cycles while
-the pixel-port gates open 12,288 and 24,576 times.
+An enable held high below a closed root passes no edge in the idle run,
+since its root is shut, but it opens the branch whenever the root opens
+for other work; the enable rule sees it where edges alone could not. A
+group with no matching gate, a missing report or activity line (edge or
+enable pin), two runs with different gates, or a power check that ran
+another workload fails as well. The folders are
+``$(BUILD)/signoff-power-idle`` and ``-window``, which ``make
+power-ratios`` also uses. Set ``ACTIVITY_IDLE`` and ``ACTIVITY_WINDOW``
+to read others, and ``ACTIVITY_LAYOUT`` to the DEF the runs must have
+been made on. ``make gate-activity-fails`` copies both runs, gives the
+first calibration stage gate of the idle run and the low staging gate
+and a write-line gate of the window run the activity of ``clk``, stops a
+pixel-port gate, holds high the enable of the tile stream's control gate
+in the idle run (its output left still), the raw-write register's enable
+and the test enable of hidden unit 4's partial-sum gate in the window
+run, and must see the script fail on each.
+
+On the layout of release 1.2, read from the power runs of run 18, no
+gate of 312 opens in the idle run's 20,000 cycles, the root gates
+included, and no enable or test enable is ever high; in the window run
+the 16 memory-test, 5 staging and 102 configuration gates stay shut over
+95,234 cycles with their enables low, no test enable rises, and the
+pixel-port gates open 12,288 and 24,576 times.
 
 The strip-setting copies of ``CLOUD_CLASSES`` and ``DROP_THRESHOLD`` are
 loaded when a strip starts, so they are not in the window run's closed
-set. A leaf gate held open under a closed root shows no edge in either
-run, so these rules find an enable that opens a gate without work, not
-one that stays open while its root runs.
+set. The rules judge the layout's netlist in the sign-off's power runs,
+not the bench's mutants, which the sign-off simulates without power. A
+mutant that only holds a gate open (see below) leaves every bench run
+passing; the failing copy above holds high the same two pins that two of
+those survivors hold high, and the rules report both.
 
 Mutants
 -------
@@ -451,7 +469,9 @@ Mutants
 The sign-off draws 30 mutants over all modules and 20 more in control
 logic. With the ``faults`` run and the test-mode section the bench
 catches 26 of the 30 and 17 of the 20. The survivors change no output,
-so no input sequence can catch them:
+by the arguments below, so no input sequence can catch them. These are
+arguments, not proofs: the sign-off's own proofs ran out of time (see
+the end of this section), and no other proof was made.
 
 .. list-table::
    :header-rows: 1
@@ -483,3 +503,12 @@ writes, the hold of the read-ahead that loses the first cycle of a
 memory test, and the tracking gate of a line buffer held open. The
 sign-off's proofs of all seven ran out of time within their limits of
 20 s and 17 s of CPU, which ``patience`` does not raise.
+
+Four survivors cost power only. The held test enable, the tile
+stream's control enable and the tracking gate hold a gate open, and the
+extra ``clear_q`` holds the wrappers' fail-flag gates open after a
+memory test ends. The bench cannot see them. On a layout ``make
+gate-activity`` would see the first three, since it fails on an enable
+or test enable that is ever high in the idle run, and its failing copy
+holds the first two of those pins high (see Gate activity); the fourth
+shows only after a memory test, which neither power run holds.
