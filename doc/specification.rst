@@ -458,9 +458,15 @@ enable.
 The clock mux and the five root gates are placed fixed beside the
 ``clk`` pin, within 30 um of it, and neither the tree builder nor any
 repair may change them. The tree is built below them. To balance the
-branches, the tree builder puts delay buffers between the mux and the
-root gates of the shorter branches, so those buffers run while their
-branch is gated; the idle power figure includes them.
+branches, the tree builder hangs the root gates of the shorter branches
+deeper in the tree of ``clk_core``, whose buffers run in every cycle
+anyway for the ingress and the configuration gates. On the layout of
+release 1.2 (run 18, ``make report-clock``) the mux drives 156 clock
+pins, the five root gates among them, through 74 buffers, and only one
+of those, a
+``sg13g2_buf_8`` in front of the output unit's root gate, serves a root
+gate alone and so runs while that branch is gated; the idle power
+figure includes it.
 
 Each root enable is one flip-flop on ``clk_core`` whose output goes
 straight to its gate. It is set from registered state, one cycle

@@ -98,6 +98,55 @@ if {[llength $muxes] != 1 || $moved} {
   lappend failed "clock entry: [llength $muxes] mux cells on the clock path, $moved cells off their plan"
 }
 
+# Buffers between the mux and the root gates
+# The tree builder hangs the root gates in the tree of clk_core, whose
+# buffers run in every cycle. A buffer whose cone holds root gates alone
+# runs only to balance them, and also while their branches are gated.
+proc clock_cone {net} {
+  set sinks {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set out [$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]]
+      if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+        error "report_clock: the clock buffer [$inst getName] drives no net"
+      }
+      lassign [clock_cone [$out getNet]] below under
+      lappend buffers [list [$inst getName] $master $below] {*}$under
+      lappend sinks {*}$below
+    } else {
+      lappend sinks [$inst getName]
+    }
+  }
+  return [list $sinks $buffers]
+}
+set mux [$block findInst u_clock.u_clock_mux.u_cell]
+if {$mux eq "NULL" || [$mux findITerm X] eq "NULL" || [[$mux findITerm X] getNet] eq "NULL"} {
+  error "report_clock: no clock mux output"
+}
+lassign [clock_cone [[$mux findITerm X] getNet]] mux_sinks mux_buffers
+set roots_seen [lsearch -all -inline -regexp $mux_sinks {^u_clock\.u_root_\w+\.u_cell$}]
+set alone {}
+foreach entry $mux_buffers {
+  lassign $entry name master below
+  if {[llength $below] && [llength [lsearch -all -inline -not -regexp $below {^u_clock\.u_root_\w+\.u_cell$}]] == 0} {
+    lappend alone "$name ($master, [join $below {, }])"
+  }
+}
+puts [format "report_clock: the mux drives %d clock pins, %d root gates among them, through %d buffers; %d of the buffers serve root gates alone" \
+  [llength $mux_sinks] [llength $roots_seen] [llength $mux_buffers] [llength $alone]]
+foreach line $alone {
+  puts "  $line"
+}
+if {[llength $roots_seen] != 5} {
+  lappend failed "clock entry: [llength $roots_seen] root gates below the mux, not five"
+}
+
 # Collect the flip-flops' clock pins
 set flops [flop_clock_pins]
 if {![llength $flops]} {
