@@ -13,13 +13,15 @@ Every figure below comes from the layout of commit 91a9a82 (run 17 in
 the layout runs, ``make signoff`` from a clean checkout), built with
 ``make final`` and measured on it by ``make handoff`` and by the
 sign-off's checks, unless another source is named. The package was built
-from commit 303701e in a second clean checkout, whose layout came out
-identical, byte for byte in its DEF. That commit changes only how the
-timing models are compared with the block. The manifest names commit
-4d5b4af, which differs from 91a9a82 only in the Stowe-CSC design review,
-for the files taken from the layout. This is release 1.2, and it
-supersedes the package of release 1.1 (commit e2d59d0). The manifest of
-each package names the layout that it was built from.
+from commit 9f45bae in a second clean checkout, whose layout came out
+identical, byte for byte in its DEF (run 21 in the layout runs); its
+manifest names that commit for every file. This is release 1.2.1: the
+layout of release 1.2, with the parasitics files written in the
+standard capacitance unit (see How the views are built and checked).
+It supersedes the package of release 1.2 (commit 303701e), whose
+timing models it equals to the figures that the model check reports,
+and release 1.1 (commit e2d59d0). The manifest of each package names the layout that
+it was built from.
 
 The hand-off package
 --------------------
@@ -52,7 +54,8 @@ once the layout exists.
    * - ``stowe_csc_func.sdc``, ``stowe_csc_shift.sdc``
      - the block's constraints of each mode
    * - ``reports/``
-     - checks of the views, pin table, clock table, power, drop maps
+     - checks of the views, pin table, clock table, parasitics totals,
+       power, drop maps
    * - ``MANIFEST.tsv``
      - every file with its size, checksum, and the command and commit
        that built it
@@ -548,19 +551,25 @@ How the views are built and checked
        7,751 scan flip-flops on them
    * - parasitics
      - the flow's last extraction, with the platform's rules and the
-       kit's cut resistances, as the sign-off extracts
+       kit's cut resistances, as the sign-off extracts, with each
+       corner's scale folded into the values
      - the sign-off's parasitics check finds every one of the 51,617
        loaded nets annotated in its own extraction of the same layout
    * - constraints
      - the block's SDC of each mode, as the sign-off reads it
      - the sign-off's sdc, constrained and exceptions checks (run 17)
 
-The three parasitics files hold one extraction. The slow and fast files
-differ from the typical one only in the capacitance unit, 1.12 and
-0.88 pF against 1 pF, so read them with a tool that honours the
-``*C_UNIT`` line. Their wire capacitance at the slow corner is 885.2 pF,
-2.1% more than the 866.9 pF of the sign-off's own extraction, which
-uses another extraction engine.
+The three parasitics files hold one extraction. The flow writes the
+slow and fast corners as the typical extraction with the corner's scale
+in the ``*C_UNIT`` line (1.12 and 0.88 pF), as the sign-off's own
+extraction does; ``scripts/spef_units.py`` folds that scale into every
+capacitance and writes ``*C_UNIT 1 PF``, so any reader takes the files
+as they are. It checks that the total it writes is the scale times what
+it read, and reports the totals in ``reports/spef_CORNER.txt``: 885.2 pF
+at the slow corner, 790.4 pF typical and 695.6 pF fast. The slow total
+is 2.1% more than the 866.9 pF of the sign-off's own extraction, which
+uses another extraction engine. The timing models built on these files
+agree with those of release 1.2 to every figure of the model check.
 
 Open points
 -----------
@@ -576,5 +585,5 @@ against the 56% target.
 
 Release 1.0 holds fault R2 of the design review, in which the second
 pixel of a line that follows a COEF_COMMIT and classifier writes waits
-four cycles longer than the interface document allows. Releases 1.1
-and 1.2 are free of it, because commit 02950b7 fixes it.
+four cycles longer than the interface document allows. Releases 1.1,
+1.2 and 1.2.1 are free of it, because commit 02950b7 fixes it.
