@@ -40,5 +40,20 @@ flat block as before; the Liberty files differ in a few rounded table
 indices. The power, ratio and drop figures equal run 19's. The manifest
 names 9f45bae for all 35 files.
 
+``signoff run signoff/stowe_csc.toml --release`` then ran on the same
+layout from the same clone, brought to commit d25e2a2, beside run 20.
+The release bars allow nothing open, so it fails on the cleaned-latency
+goal alone, as runs 11, 16 and 19 did; every other check passes, the
+recorded figures included:
+
+::
+
+  PASS  drc          3 of 3 items passed, 1632 s
+  PASS  mutants      2 of 2 items passed, 1898 s
+  FAIL  goals        3 of 4 items passed, 0 s
+        fail bench_max_clean_latency_excess_cycles: 99 (at most 64) [open: ...]
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF FAIL stowe_csc (not signed off): 29 passed; failed: goals
+
 Release 1.2.1 is this package. Its layout, pins and timing are release
 1.2's.

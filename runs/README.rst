@@ -190,9 +190,18 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,225,223
+   * - :doc:`20 <20_signoff>`
+     - a839046
+     - GDS, whole sign-off and own checks
+     - 0.171
+     - 0
+     - 0.105
+     - none
+     - 0, 0
+     - 2,225,223
    * - :doc:`21 <21_handoff_units>`
      - 9f45bae
-     - hand-off package of release 1.2.1
+     - hand-off and release sign-off of release 1.2.1
      - 0.171
      - 0
      - 0.105
