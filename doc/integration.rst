@@ -574,8 +574,8 @@ agree with those of release 1.2 to every figure of the model check.
 Open points
 -----------
 
-The whole sign-off of this layout (run 17) passes every check, DRC and
-LVS with the kit's decks included, with a setup slack of 0.171 ns in
+The whole sign-off of this layout (runs 17, 18 and 20) passes every
+check, DRC and LVS with the kit's decks included, with a setup slack of 0.171 ns in
 func at the slow corner and a hold slack of 0.105 ns in func and shift
 at the fast corner. Its one open item is the cleaned-latency goal of
 ``test=classifier`` (99 cycles against 64), which that run's register
