@@ -126,6 +126,7 @@ ci:
 	$(MAKE) THREADS=8 place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) check-antenna-fails
 	$(MAKE) equiv
 	$(MAKE) early
 

@@ -1,6 +1,6 @@
 # Layout targets of the specification
 
-.PHONY: check-gating check-gating-fails check-tm2 check-tm2-fails ir-map ir-map-fails report-clock report-clock-fails clock-entry-fails port-registers port-registers-fails
+.PHONY: check-gating check-gating-fails check-tm2 check-tm2-fails check-antenna check-antenna-fails ir-map ir-map-fails report-clock report-clock-fails clock-entry-fails port-registers port-registers-fails
 
 CHECKS = $(BUILD)/checks
 LAYOUT_DEF ?= $(lastword $(wildcard $(FLOW)/4_place.def $(FLOW)/5_cts.def $(FLOW)/6_route.def $(FLOW)/final.def))
@@ -32,6 +32,25 @@ check-tm2-fails:
 	  $(GDS) $(CHECKS)/tm2_damaged.gds
 	! $(PYTHON_EXE) scripts/tm2_spacing.py $(CHECKS)/tm2_damaged.gds > $(CHECKS)/tm2_damaged.log
 	grep "TopMetal2 places below .* FAIL" $(CHECKS)/tm2_damaged.log
+
+# Antenna ratios, each diffusion counted only from the layer that joins it
+# The kit's deck, which sign-off runs, counts a diffusion that only a higher
+# metal joins. The strict run takes about 20 minutes on the whole block.
+ANTENNA_THREADS ?= 4
+check-antenna:
+	$(PYTHON) scripts/antenna_strict.py $(GDS) --top stowe_csc --out $(CHECKS)/antenna --threads $(ANTENNA_THREADS)
+
+# The antenna check must fail on a gate whose only diffusion Metal2 joins,
+# which the kit's deck passes, and pass once a diffusion joins on Metal1
+check-antenna-fails:
+	rm -rf $(CHECKS)/antenna_case && mkdir -p $(CHECKS)/antenna_case
+	$(PYTHON_EXE) scripts/antenna_case.py $(CHECKS)/antenna_case/above.gds antenna_case
+	$(PYTHON_EXE) scripts/antenna_case.py $(CHECKS)/antenna_case/joined.gds antenna_case joined
+	! $(PYTHON) scripts/antenna_strict.py $(CHECKS)/antenna_case/above.gds --top antenna_case --out $(CHECKS)/antenna_case/above > $(CHECKS)/antenna_case/above.log
+	grep "^  Ant.b_Metal1 *1$$" $(CHECKS)/antenna_case/above.log
+	grep "^antenna_strict: FAIL: " $(CHECKS)/antenna_case/above.log
+	$(PYTHON) scripts/antenna_strict.py $(CHECKS)/antenna_case/above.gds --top antenna_case --out $(CHECKS)/antenna_case/kit --deck kit
+	$(PYTHON) scripts/antenna_strict.py $(CHECKS)/antenna_case/joined.gds --top antenna_case --out $(CHECKS)/antenna_case/joined
 
 # Static IR drop pictures from the sign-off's ir folder
 IR_DIR ?= $(BUILD)/signoff/ir
