@@ -34,8 +34,10 @@ check-tm2-fails:
 	grep "TopMetal2 places below .* FAIL" $(CHECKS)/tm2_damaged.log
 
 # Antenna ratios, each diffusion counted only from the layer that joins it
-# The kit's deck, which sign-off runs, counts a diffusion that only a higher
-# metal joins. The strict run takes about 20 minutes on the whole block.
+# Sign-off judges antennas on the routed database with the router's own
+# checker. The kit's antenna deck reads the GDS, but counts a diffusion that
+# only a higher metal joins. The strict run takes about 25 minutes on the
+# whole block.
 ANTENNA_THREADS ?= 4
 check-antenna:
 	$(PYTHON) scripts/antenna_strict.py $(GDS) --top stowe_csc --out $(CHECKS)/antenna --threads $(ANTENNA_THREADS)
