@@ -208,3 +208,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,225,223
+   * - :doc:`22 <22_signoff>`
+     - 5da6bb8
+     - GDS, whole sign-off and own checks with the strict antenna check
+     - 0.171
+     - 0
+     - 0.105
+     - none
+     - 0, 0
+     - 2,225,223
