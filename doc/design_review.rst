@@ -534,3 +534,32 @@ found no fault in the window's logic and the findings below.
        write is stated. It cannot be seen, because every register that
        it could write is cleared at ``e4``.
      - ``test=reset``
+
+Findings after release 1.2.1
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Sign-off judges antennas on the routed database with the
+       router's checker, and no check read the GDS for them. The kit's
+       antenna deck, which reads the GDS, takes a net's protection from
+       any diffusion on the net, even one that only a higher metal
+       joins. While the lower metals are etched that diffusion is not
+       yet connected, so an antenna on them would pass the deck.
+     - minor
+     - ``make check-antenna`` runs the kit's deck with each layer's
+       ratio taken as zero only where a diffusion is already joined at
+       or below that layer, and every gate judged by the limits
+       without a diode, on the block's GDS. It finds no marker there,
+       so the layout is unchanged.
+     - ``make check-antenna``, ``make check-antenna-fails`` (a gate
+       whose only diffusion Metal2 joins: flagged by the check, passed
+       by the kit's deck); run 22

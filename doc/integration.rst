@@ -153,6 +153,20 @@ outline, so the chip routes over the block on TopMetal2 alone. The
 block draws nothing on TopMetal2, and your straps may cross it
 anywhere, subject to the spacing rule at the taps below.
 
+Antennas
+--------
+
+The abstract gives each input pin the gate area behind it
+(``ANTENNAGATEAREA``, 0.11 to 1.45 um2, the largest on ``clk``) and
+each output pin the diffusion of its driver (``ANTENNADIFFAREA``, about
+0.71 um2), with the block's own metal up to the pin, so that your router
+can judge and repair the antenna ratio of each net that it draws to a
+pin. ``pix_data[63:54]`` are reserved and join nothing inside, so their
+pins carry no gate area. Inside the block, the routed database passes
+the router's antenna check (sign-off), and the GDS passes ``make
+check-antenna``, which runs the kit's antenna deck with each diffusion
+counted only from the layer that joins it (run 22).
+
 Supply
 ------
 
@@ -574,7 +588,7 @@ agree with those of release 1.2 to every figure of the model check.
 Open points
 -----------
 
-The whole sign-off of this layout (runs 17, 18 and 20) passes every
+The whole sign-off of this layout (runs 17, 18, 20 and 22) passes every
 check, DRC and LVS with the kit's decks included, with a setup slack of 0.171 ns in
 func at the slow corner and a hold slack of 0.105 ns in func and shift
 at the fast corner. Its one open item is the cleaned-latency goal of
