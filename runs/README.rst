@@ -217,3 +217,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,225,223
+   * - :doc:`23 <23_signoff>`
+     - 173826d
+     - GDS, whole sign-off and own checks at the closing commit
+     - 0.171
+     - 0
+     - 0.105
+     - none
+     - 0, 0
+     - 2,225,223
