@@ -588,7 +588,7 @@ agree with those of release 1.2 to every figure of the model check.
 Open points
 -----------
 
-The whole sign-off of this layout (runs 17, 18, 20 and 22) passes every
+The whole sign-off of this layout (runs 17, 18, 20, 22 and 23) passes every
 check, DRC and LVS with the kit's decks included, with a setup slack of 0.171 ns in
 func at the slow corner and a hold slack of 0.105 ns in func and shift
 at the fast corner. Its one open item is the cleaned-latency goal of
