@@ -23,7 +23,7 @@ NETSIM_MODELS := \
 # tile_valid.
 NETSIM_FREE_FLOP ?= u_back.u_tile_out.resp_busy$$
 
-.PHONY: scan-shift scan-shift-fails reset-x reset-x-fails
+.PHONY: scan-shift scan-shift-fails reset-x reset-x-fails bist-kit bist-kit-fails
 
 # $(call netsim_netlist,DEF,VERILOG) writes the logic of a layout as Verilog
 define netsim_netlist
@@ -36,11 +36,11 @@ define netsim_netlist
 @test -s $(2)
 endef
 
-# $(call netsim_run,TOP,NETLIST,ARGUMENTS,LOG) simulates a test from unknown
-# flip-flops, with the kit's models and without their timing, and leaves the
-# exit status in LOG.status.
+# $(call netsim_run,TOP,NETLIST,ARGUMENTS,LOG[,BENCH]) simulates a test from
+# unknown flip-flops, with the kit's models and without their timing, and
+# leaves the exit status in LOG.status. BENCH defaults to tests/TOP.sv.
 define netsim_run
-@printf '%s\n' -nospecify -DFUNCTIONAL $(NETSIM_MODELS) $(abspath $(2)) $(abspath tests/$(1).sv) > $(4:.log=.f)
+@printf '%s\n' -nospecify -DFUNCTIONAL $(NETSIM_MODELS) $(abspath $(2)) $(abspath $(or $(5),tests/$(1).sv)) > $(4:.log=.f)
 @echo "netsim: $(1) on $(2), log in $(4)"
 @set -o pipefail; start=$$(date +%s); status=0; \
 	$(POPPY) sim -f $(4:.log=.f) $(3) --top $(1) --seed $(NETSIM_SEED) --threads $(NETSIM_THREADS) 2>&1 \
@@ -86,3 +86,20 @@ reset-x-fails:
 		--flop '$(NETSIM_FREE_FLOP)'
 	$(call netsim_run,reset_x_tb,$(NETSIM_DIR)/reset-fails/free.v,,$(NETSIM_DIR)/reset-fails/reset_x.log)
 	@$(call netsim_failed,$(NETSIM_DIR)/reset-fails/reset_x.log,RESET X FAIL)
+
+# Memory test on the layout netlist with the kit's memory models
+# Sign-off's netlist runs take the project's models, which add fault
+# injection; this run takes the kit's own.
+NETSIM_BIST_ARGS := +test=bist +period_ns=8.695
+
+bist-kit:
+	$(call netsim_netlist,$(DEF),$(NETSIM_DIR)/bist/layout.v)
+	$(call netsim_run,stowe_csc_tb,$(NETSIM_DIR)/bist/layout.v,$(NETSIM_BIST_ARGS),$(NETSIM_DIR)/bist/bist.log,tb/stowe_csc_tb.sv)
+	@$(call netsim_passed,$(NETSIM_DIR)/bist/bist.log,BENCH PASS)
+
+# The memory test must fail with one macro's test data bit stuck
+bist-kit-fails:
+	$(call netsim_netlist,$(DEF),$(NETSIM_DIR)/bist-fails/layout.v)
+	@$(PYTHON) scripts/damage_netlist.py stuck-test-data $(NETSIM_DIR)/bist-fails/layout.v $(NETSIM_DIR)/bist-fails/stuck.v
+	$(call netsim_run,stowe_csc_tb,$(NETSIM_DIR)/bist-fails/stuck.v,$(NETSIM_BIST_ARGS),$(NETSIM_DIR)/bist-fails/bist.log,tb/stowe_csc_tb.sv)
+	@$(call netsim_failed,$(NETSIM_DIR)/bist-fails/bist.log,BENCH FAIL)

@@ -8,8 +8,9 @@ ROUTER ?= $(LAYPNR) -no_init -exit
 RTL_FILES ?= $(shell jq -r '.files[]' design.json)
 
 KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SLOW_LIBS := \
-	$(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
