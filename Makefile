@@ -95,13 +95,22 @@ route: $(FLOW)/6_route.odb
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(FLOW)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/4_place.def --start-def $(FLOW)/2_scan.def --settings flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/4_place.def --start-def $(FLOW)/2_scan.def --settings flow/settings.tcl \
+		--pending signoff/pending
 
 # The floorplan check must fail on a damaged layout
 check-floorplan-fails: $(FLOW)/4_place.odb
 	$(PYTHON) scripts/damage_def.py $(FLOW)/4_place.def $(BUILD)/damaged.def
 	! $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/damaged.def --settings flow/settings.tcl > $(BUILD)/damaged.log
 	grep -c "^FAIL" $(BUILD)/damaged.log
+	$(PYTHON) scripts/damage_def.py $(FLOW)/2_scan.def $(BUILD)/grown.def --grow 40000
+	printf '' > $(BUILD)/grown.pending
+	! $(PYTHON) scripts/check_floorplan.py --def $(FLOW)/4_place.def --start-def $(BUILD)/grown.def --settings flow/settings.tcl \
+		--pending $(BUILD)/grown.pending > $(BUILD)/grown.log
+	grep "^FAIL starting utilization" $(BUILD)/grown.log
+	printf 'starting-utilization over the requirement\n' > $(BUILD)/grown.pending
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/4_place.def --start-def $(BUILD)/grown.def --settings flow/settings.tcl \
+		--pending $(BUILD)/grown.pending > $(BUILD)/grown_listed.log
 
 # Placed netlist against the RTL
 equiv: $(FLOW)/4_place.odb

@@ -22,6 +22,7 @@ ORIENTATION = {
     "class": "FS", "mask": "FS",
 }
 EAST_OUTPUTS = ("cls_", "tile_", "scan_out")
+PENDING_KEY = "starting-utilization"
 
 
 def read_sizes():
@@ -96,6 +97,17 @@ class Design:
         self.routed_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(Metal\d|TopMetal\d)", part["NETS"]))
 
 
+# Reason of a row of the pending file, or None
+def pending_row(path, key):
+    if not path:
+        return None
+    for line in open(path):
+        words = line.split(None, 1)
+        if words and words[0] == key:
+            return words[1].strip() if len(words) > 1 else ""
+    return None
+
+
 def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
 
@@ -117,6 +129,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--start-def", help="the design before placement, for the starting utilization")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pending", help="the pending file, which may list a starting utilization over the requirement")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -199,16 +212,21 @@ def main():
             if master in sizes and master not in (BIG, SMALL):
                 start_area += sizes[master][0] * sizes[master][1]
         # The outline is frozen, so the starting utilization follows the
-        # netlist. Over the requirement it is listed; it fails only over the
-        # density that the placer is given, which it could not then spread to.
+        # netlist. Over the requirement it fails unless the pending file
+        # lists it, with its figure, under the key below; a row that is no
+        # longer needed fails too.
         target = float(settings["util_target"])
         ceiling = float(settings["place_density"])
         start = start_area / free
         print("     starting utilization %.1f%% (%.0f um2 of cells with scan in %.0f um2 free), requirement %.0f%%"
               % (100 * start, start_area, free, 100 * target))
-        if start > target + 0.0005:
-            print("over starting utilization %.1f%% is over the %.0f%% requirement; the outline is frozen, so this is listed, not failed"
-                  % (100 * start, 100 * target))
+        listed = pending_row(args.pending, PENDING_KEY)
+        over = start > target + 0.0005
+        if over and listed:
+            print("     listed as %s: %s" % (PENDING_KEY, listed))
+        check(not over or listed, "starting utilization %.1f%% at most the %.0f%% requirement, or listed as %s"
+              % (100 * start, 100 * target, PENDING_KEY))
+        check(over or not listed, "no %s row while the requirement is met" % PENDING_KEY)
         check(start <= ceiling, "starting utilization %.1f%% at most the placement density %.0f%%" % (100 * start, 100 * ceiling))
 
     # Pins: stream and clocks west, outputs east, supplies as taps

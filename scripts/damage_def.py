@@ -4,10 +4,13 @@
 Without --move the copy gets floorplan faults for the floorplan check: a
 widened outline, a macro the other way up, a scan input on the north edge
 and a cut chain link. With --move NAME only that component is moved to the
-middle of the die, for the port-register check.
+middle of the die, for the port-register check. With --grow AREA copies of
+flip-flops are added until the cells grow by AREA um2, for the starting
+utilization check.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -52,14 +55,36 @@ def move_component(text, name):
     return text
 
 
+def grow_cells(text, area):
+    flop = "sg13g2_sdfrbpq_1"
+    lef = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")
+    size = re.search(r"MACRO %s\b.*?SIZE\s+(\S+)\s+BY\s+(\S+)" % flop, open(lef).read(), re.S)
+    if not size:
+        sys.exit("damage_def: no size of %s" % flop)
+    copies = int(area / (float(size.group(1)) * float(size.group(2)))) + 1
+    match = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    if not match:
+        sys.exit("damage_def: no components")
+    lines = "".join("    - grown_%d %s ;\n" % (index, flop) for index in range(copies))
+    text = text[:match.start()] + "COMPONENTS %d ;\n" % (int(match.group(1)) + copies) + lines + text[match.end():]
+    print("damage_def: added %d copies of %s" % (copies, flop))
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--move", help="move only this component to the middle of the die")
+    parser.add_argument("--grow", type=float, help="add flip-flops of this area in um2")
     args = parser.parse_args()
     text = open(args.source).read()
-    text = move_component(text, args.move) if args.move else floorplan_faults(text)
+    if args.grow:
+        text = grow_cells(text, args.grow)
+    elif args.move:
+        text = move_component(text, args.move)
+    else:
+        text = floorplan_faults(text)
     open(args.target, "w").write(text)
 
 

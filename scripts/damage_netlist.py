@@ -66,9 +66,23 @@ def free_reset(text, port):
     sys.exit("damage_netlist: no flip-flop drives %s" % port)
 
 
+# Tie the top bit of one coefficient macro's test data to 0
+def stuck_test_data(text):
+    match = re.search(r"^\s*RM_IHPSG13_1P_512x64_c2_bm_bist\s+(\\\S+|\w+)\s*\(", text, re.M)
+    if not match:
+        sys.exit("damage_netlist: no 512x64 macro")
+    end = text.index(";", match.end())
+    statement = text[match.start():end]
+    changed, count = re.subn(r"(\.A_BIST_DIN\s*\(\s*\{\s*)(\\\S+\s|[^,\s]+)", lambda found: found.group(1) + "1'b0", statement, count=1)
+    if not count:
+        sys.exit("damage_netlist: no A_BIST_DIN on %s" % match.group(1))
+    print("damage_netlist: %s A_BIST_DIN[63] tied to 0" % match.group(1))
+    return text[:match.start()] + changed + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["cut-chain", "free-reset"])
+    parser.add_argument("fault", choices=["cut-chain", "free-reset", "stuck-test-data"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--port", default="pix_ready")
@@ -78,6 +92,8 @@ def main():
     text = open(args.source).read()
     if args.fault == "cut-chain":
         text = cut_chain(text)
+    elif args.fault == "stuck-test-data":
+        text = stuck_test_data(text)
     elif args.flop:
         text = free_reset_named(text, args.flop)
     else:

@@ -8,8 +8,9 @@ import sys
 from collections import Counter, defaultdict
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
 LIBERTY = [
-    os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"),
+    os.path.join(PLATFORM, "lib", "sg13g2_stdcell_slow_1p08V_125C.lib"),
     os.path.join(KIT, "sg13g2_sram", "lib", "RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"),
     os.path.join(KIT, "sg13g2_sram", "lib", "RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"),
 ]

@@ -290,7 +290,7 @@ check-clock-entry-fails:
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := power-runs power-ratios check-gating check-floorplan check-tm2 check-antenna ir-map scan-shift reset-x report-clock \
+SIGNOFF_SCRIPTS := power-runs power-ratios check-gating check-floorplan check-tm2 check-antenna ir-map scan-shift reset-x bist-kit report-clock \
 	gate-activity port-registers check-clock-entry
 SIGNOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_FLOW=$(FLOW) NETLIST=$(FLOW)/final.def GDS=$(FLOW)/final.gds \
 	IR_DIR=$(SIGNOFF_OUT)/ir IR_DEF=$(FLOW)/final.def DEF=$(FLOW)/final.def NETSIM_DIR=$(BUILD)/netsim CLOCK_STAGE=final \
