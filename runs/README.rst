@@ -226,3 +226,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,225,223
+   * - :doc:`24 <24_area_breakdown>`
+     - 8d3dff3, fe2c6b3
+     - synthesis, area by unit and class
+     -
+     -
+     -
+     -
+     -
+     - 785,429 and 759,237 of cells at scan size
