@@ -25,6 +25,45 @@ module coef_bank (
   logic [3:0]       macro_req;
   logic [3:0][63:0] macro_rdata;
   logic [3:0]       macro_valid;
+  logic             bist_start;
+  logic             gclk_request;
+  logic             gclk_bist_request;
+  logic [8:0]       addr_q;
+  logic [63:0]      din_q;
+  logic [8:0]       bist_addr_q;
+  logic             bist_din;
+
+  // Register the address and data once for the four macros
+  // Only the macro whose request flop is set is enabled on the next edge,
+  // so the others ignore these pins. The flops have no reset, as in the
+  // wrappers, so that a reset cannot move a macro input near its edge.
+  clock_gate u_gate_request (
+    .clk     (clk),
+    .en      (req),
+    .test_en (scan_en),
+    .gclk    (gclk_request)
+  );
+
+  always_ff @(posedge gclk_request) begin
+    addr_q <= column[8:0];
+    din_q  <= wdata;
+  end
+
+  // Register the test address and background once for the four macros
+  // Every macro of the bank takes each test request.
+  assign bist_start = bist_mode && bist_req;
+
+  clock_gate u_gate_bist_request (
+    .clk     (clk),
+    .en      (bist_start),
+    .test_en (scan_en),
+    .gclk    (gclk_bist_request)
+  );
+
+  always_ff @(posedge gclk_bist_request) begin
+    bist_addr_q <= bist_addr;
+    bist_din    <= bist_data;
+  end
 
   // Select the macro from the column
   for (genvar macro = 0; macro < 4; macro++) begin : g_select
@@ -38,15 +77,15 @@ module coef_bank (
     .scan_en     (scan_en),
     .req         (macro_req[0]),
     .we          (we),
-    .addr        (column[8:0]),
-    .wdata       (wdata),
+    .addr_q      (addr_q),
+    .din_q       (din_q),
     .rdata       (macro_rdata[0]),
     .rdata_valid (macro_valid[0]),
     .bist_mode   (bist_mode),
     .bist_req    (bist_req),
     .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_addr_q (bist_addr_q),
+    .bist_din    (bist_din),
     .bist_clear  (bist_clear),
     .bist_fail   (bist_fail[0])
   );
@@ -57,15 +96,15 @@ module coef_bank (
     .scan_en     (scan_en),
     .req         (macro_req[1]),
     .we          (we),
-    .addr        (column[8:0]),
-    .wdata       (wdata),
+    .addr_q      (addr_q),
+    .din_q       (din_q),
     .rdata       (macro_rdata[1]),
     .rdata_valid (macro_valid[1]),
     .bist_mode   (bist_mode),
     .bist_req    (bist_req),
     .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_addr_q (bist_addr_q),
+    .bist_din    (bist_din),
     .bist_clear  (bist_clear),
     .bist_fail   (bist_fail[1])
   );
@@ -76,15 +115,15 @@ module coef_bank (
     .scan_en     (scan_en),
     .req         (macro_req[2]),
     .we          (we),
-    .addr        (column[8:0]),
-    .wdata       (wdata),
+    .addr_q      (addr_q),
+    .din_q       (din_q),
     .rdata       (macro_rdata[2]),
     .rdata_valid (macro_valid[2]),
     .bist_mode   (bist_mode),
     .bist_req    (bist_req),
     .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_addr_q (bist_addr_q),
+    .bist_din    (bist_din),
     .bist_clear  (bist_clear),
     .bist_fail   (bist_fail[2])
   );
@@ -95,15 +134,15 @@ module coef_bank (
     .scan_en     (scan_en),
     .req         (macro_req[3]),
     .we          (we),
-    .addr        (column[8:0]),
-    .wdata       (wdata),
+    .addr_q      (addr_q),
+    .din_q       (din_q),
     .rdata       (macro_rdata[3]),
     .rdata_valid (macro_valid[3]),
     .bist_mode   (bist_mode),
     .bist_req    (bist_req),
     .bist_we     (bist_we),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
+    .bist_addr_q (bist_addr_q),
+    .bist_din    (bist_din),
     .bist_clear  (bist_clear),
     .bist_fail   (bist_fail[3])
   );

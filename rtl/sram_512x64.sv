@@ -1,4 +1,7 @@
 // 512x64 SRAM wrapper
+// The address and data registers in front of the macro are the bank's,
+// shared by its four macros (coef_bank); the wrapper registers the
+// enables of its own macro on the same edge.
 
 module sram_512x64 (
   input  logic        clk,
@@ -6,15 +9,15 @@ module sram_512x64 (
   input  logic        scan_en,
   input  logic        req,
   input  logic        we,
-  input  logic [8:0]  addr,
-  input  logic [63:0] wdata,
+  input  logic [8:0]  addr_q,
+  input  logic [63:0] din_q,
   output logic [63:0] rdata,
   output logic        rdata_valid,
   input  logic        bist_mode,
   input  logic        bist_req,
   input  logic        bist_we,
-  input  logic [8:0]  bist_addr,
-  input  logic        bist_data,
+  input  logic [8:0]  bist_addr_q,
+  input  logic        bist_din,
   input  logic        bist_clear,
   output logic        bist_fail
 );
@@ -22,14 +25,10 @@ module sram_512x64 (
   logic        men;
   logic        wen;
   logic        ren;
-  logic [8:0]  addr_q;
-  logic [63:0] din_q;
   logic        bist_start;
   logic        bist_men;
   logic        bist_wen;
   logic        bist_ren;
-  logic [8:0]  bist_addr_q;
-  logic        bist_din;
   logic        bist_en;
   logic        access;
   logic        read_issue;
@@ -39,51 +38,28 @@ module sram_512x64 (
   logic [2:0]  bist_check;
   logic [2:0]  bist_expect;
   logic [63:0] dout;
-  logic        gclk_request;
-  logic        gclk_bist_request;
   logic        gclk_macro;
   logic        gclk_capture;
 
   // Register the functional request
   // The flops in front of the macro have no reset, so a reset cannot move
-  // the address or data inside the macro's setup and hold window.
+  // the address or data inside the macro's setup and hold window. The bank
+  // loads addr_q and din_q on the same edge, for a request to any of its
+  // macros.
   always_ff @(posedge clk) begin
     men <= req;
     wen <= req && we;
     ren <= req && !we;
   end
 
-  clock_gate u_gate_request (
-    .clk     (clk),
-    .en      (req),
-    .test_en (scan_en),
-    .gclk    (gclk_request)
-  );
-
-  always_ff @(posedge gclk_request) begin
-    addr_q <= addr;
-    din_q  <= wdata;
-  end
-
   // Register the test request
+  // The bank loads bist_addr_q and bist_din on the same edge.
   assign bist_start = bist_mode && bist_req;
 
   always_ff @(posedge clk) begin
     bist_men <= bist_start;
     bist_wen <= bist_start && bist_we;
     bist_ren <= bist_start && !bist_we;
-  end
-
-  clock_gate u_gate_bist_request (
-    .clk     (clk),
-    .en      (bist_start),
-    .test_en (scan_en),
-    .gclk    (gclk_bist_request)
-  );
-
-  always_ff @(posedge gclk_bist_request) begin
-    bist_addr_q <= bist_addr;
-    bist_din    <= bist_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
