@@ -563,3 +563,92 @@ Findings after release 1.2.1
      - ``make check-antenna``, ``make check-antenna-fails`` (a gate
        whose only diffusion Metal2 joins: flagged by the check, passed
        by the kit's deck); run 22
+
+Review of the shared bank registers
+-----------------------------------
+
+The change that registers each coefficient bank's address, write data,
+test address and background once for its four macros was reviewed
+before it was laid out, by working request sequences through the RTL
+edge by edge. A simulation that kept the old wrapper registers as
+shadows and compared them with the shared ones at every enabled macro
+edge found no difference over about 330,000 macro accesses in the
+twelve runs; that probe is not part of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - B1
+     - A write to one macro of a bank, then a read of another. A macro
+       whose enable flop is set at edge k+1 was requested before edge
+       k, and the bank loaded that column and data at k, so the macro
+       samples what its own register held before. Requests to one bank
+       on consecutive cycles are not reached.
+     - none
+     - No fault.
+     - the wrappers' ``access |=> !access`` assertion; the data checks
+       of ``test=workload``, ``test=config``, ``test=strips`` and
+       ``test=classifier``
+   * - B2
+     - Functional and test requests around a change of ``A_BIST_EN``.
+       The two register sets stay apart and the macro chooses between
+       them, as before.
+     - none
+     - No fault.
+     - ``test=bist``, ``test=faults`` and the wrappers' assertions on
+       ``A_BIST_EN``
+   * - B3
+     - Scan shift puts random values on the address and data pins of
+       four macros at once. ``scan_en`` still holds every macro enable
+       low.
+     - none
+     - No fault.
+     - ``make scan-shift``
+   * - B4
+     - Reset and power-up. The bank registers have no reset, as the
+       wrapper registers had none, and load known values while the
+       reset holds the gates open. Before that an unknown value reaches
+       only pins that the macro ignores while ``A_MEN`` is low.
+     - none
+     - No fault.
+     - ``test=reset``, ``make reset-x``
+   * - B5
+     - The memory test compares each macro with the background that
+       its bank registered. The four wrapper registers were equal
+       before, so sharing them merges equal registers.
+     - none
+     - No fault.
+     - ``test=bist``, ``test=faults`` (fail flags of the injected
+       faults), ``make bist-kit``
+   * - B6
+     - The constraints name no wrapper register, and the two-cycle
+       read path starts at the macros as before.
+     - none
+     - No fault.
+     - sign-off exceptions and slack, run 25
+   * - B7
+     - Each shared register drives four macros across two rows, so its
+       wire is longer. Before repair, placement showed a hold miss of
+       0.597 ns and a slew of 0.707 ns against 0.595 ns at ``A_DIN``.
+     - risk
+     - Repair and the ECO close both: no slew, load or fanout miss,
+       and sign-off hold slack +0.099 ns against +0.105 ns in run 23.
+     - sign-off slack and electrical, run 25
+   * - B8
+     - Ports, latency and throughput. Request, macro and capture edges
+       are unchanged.
+     - none
+     - No fault.
+     - all twelve runs
+   * - B9
+     - The specification still gave the address and data flip-flops to
+       each wrapper, and its cell budget the old flip-flop counts.
+     - document
+     - Corrected in the sections on memories and the cell budget.
+     - this review

@@ -380,8 +380,14 @@ Memories
 --------
 
 Every SRAM sits in a wrapper (``sram_512x64``, ``sram_256x32``) that
-owns the flip-flops in front of the macro, the macro's clock gate and
-the register that captures its read data.
+holds the macro's enable flip-flops, its clock gate and the register
+that captures its read data. The line-buffer wrappers also hold the
+address and data flip-flops in front of their macro. A coefficient
+bank holds one set of address, write data, test address and background
+flip-flops for its four macros, under one clock gate each for
+functional and test requests. Only the macro whose enable flip-flop is
+set samples them, so the four macros see what their own registers would
+hold, for 498 fewer flip-flops.
 
 .. list-table:: Wrapper timing
    :header-rows: 1
@@ -392,7 +398,8 @@ the register that captures its read data.
      - the unit presents ``req``, ``we``, ``addr`` and ``wdata`` during
        the cycle before
    * - t
-     - the wrapper's input flip-flops take them; the macro's clock gate
+     - the input flip-flops (the bank's, for a coefficient macro) and
+       the wrapper's enable flip-flops take them; the macro's clock gate
        opens
    * - t+1
      - the macro reads or writes
