@@ -343,8 +343,13 @@ key of each ``[[macro]]`` entry in ``signoff/stowe_csc.toml``. They are
 written from the pin behaviour of the kit's models: the BIST port takes
 over every pin while ``A_BIST_EN`` is high, a write with ``A_REN`` high
 also reads the new word, the bit masks apply to writes, and ``A_DOUT``
-holds the last word read. Without a fault they behave as the kit's
-models in every run.
+holds the last word read. Without a fault they are meant to behave as
+the kit's models. ``make bist-kit`` checks this for the memory test: it
+runs ``test=bist`` on the final netlist with the kit's behavioural
+models in place of these, in the simulator, and ``make signoff`` runs
+it beside the sign-off's netlist runs. ``make bist-kit-fails`` must see
+the same run fail with bit 63 of one coefficient macro's test data tied
+to 0. The other runs are simulated with the own models only.
 
 A fault is given by a plusarg ``+sram_faultN=KIND,INSTANCE,...`` with N
 from 0 to 7. It applies to every macro whose own instance path contains
