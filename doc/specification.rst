@@ -595,11 +595,16 @@ Synthesis of the current RTL at six hidden units gives:
      - 7,749
      - 685,153
      - 99.64%
-   * - with refetches under writes (current)
+   * - with refetches under writes
      - 37,905
      - 7,749
      - 672,897
      - 99.64%
+   * - with shared bank registers (current)
+     - 39,070
+     - 7,253
+     - 657,057
+     - 99.59%
 
 Of the 377 new flip-flops, 316 are the write line (five stages of 41
 bits, three of 33 and one of 12) and 61 are in the ingress: the beat
@@ -611,6 +616,15 @@ that synthesis sizes differently for the changed paths. The change to
 the read-ahead's arbitration that followed (refetches go on under writes
 that leave the banks alone) gave most of them back: synthesis found
 more time on the read-ahead's paths and sized them down.
+
+The current RTL registers each coefficient bank's address, write data,
+test address and background once for its four macros (see Memories),
+which takes out 498 flip-flops and 12 clock gates. Synthesis now also
+builds fan-out trees as timing needs them, because layout keeps the
+netlist's buffers. The netlist then has more cells but less area: the
+trees are built of small inverters in place of buffers. Run 24 in
+``runs/`` breaks the area down by unit and by class, and run 25 gives
+the result.
 
 Outline
 ~~~~~~~
@@ -626,13 +640,15 @@ long, which leaves a west strip of 203 um and an east strip of 361 um,
 and the central band is 417 um high between the inner rows.
 
 The floorplan now takes this outline as fixed figures and reports the
-utilization that results. The current netlist has 785,626 um2 of cells
-at scan size in 1,371,463 um2 of free area, a starting utilization of
-57.3% against the 56% of the rule. The extra cells are the beat
-register, the write line and synthesis of the changed units (see finding W6
-of the design review). They place at 61.1% and route
-with no overflow, so the outline stays frozen and the 57.3% is listed
-as a deviation.
+utilization that results. The beat register, the write line and
+synthesis of the changed units took the netlist of release 1.2.1 to
+785,626 um2 of cells at scan size, a starting utilization of 57.3%
+(see finding W6 of the design review). The shared bank registers and
+the fan-out trees of release 1.3 bring the current netlist back to
+762,529 um2 in the 1,371,463 um2 of free area, a starting utilization
+of 55.6% against the 56% of the rule (run 25). It places at 58.8% and
+routes with no overflow. ``make check-floorplan`` fails on a starting
+utilization over 56% unless the pending file lists it.
 
 The placement of the release layout is shown below, each cell coloured
 by its unit, with the macros and their keep-outs. The pixel stream
