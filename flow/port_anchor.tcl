@@ -10,7 +10,7 @@ proc anchor_port_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set die [$block getDieArea]
-  set reach [expr {round($::port_reach_um * $dbu)}]
+  set reach [expr {round(($::port_reach_um - $::port_anchor_margin_um) * $dbu)}]
   set gap [expr {round($::clock_entry_gap_um * $dbu)}]
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 

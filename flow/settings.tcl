@@ -39,6 +39,11 @@ set ::scan_chains 8
 # for the legalizer. The east strip is wider and keeps the same bound.
 set ::port_reach_um 150.0
 
+# Anchors stand this far inside the reach, because the registers are freed
+# after the second placement and legalization and the clock tree's
+# detailed placement then move some by a few sites (3.1 um seen).
+set ::port_anchor_margin_um 10.0
+
 # Clock entry
 # The clock mux and the five root gates stand beside the clk pin, fixed and
 # untouched by the tree builder and every repair (Stowe-CSC specification,
