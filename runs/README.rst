@@ -235,3 +235,12 @@ area with macros as the layout reports it.
      -
      -
      - 785,429 and 759,237 of cells at scan size
+   * - :doc:`25 <25_signoff>`
+     - e83a3e6
+     - GDS, whole sign-off and own checks; hand-off beside it
+     - 0.180
+     - 0
+     - 0.099
+     - none
+     - 0, 0
+     - 2,181,959
