@@ -244,3 +244,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,181,959
+   * - :doc:`26 <26_signoff>`
+     - dcdd3c2
+     - GDS, whole sign-off and own checks of release 1.3
+     - 0.389
+     - 0
+     - 0.0995
+     - none
+     - 0, 0
+     - 2,187,914
