@@ -3,25 +3,29 @@ Stowe-CSC integration guide
 
 Stowe-CSC is delivered as one hard block, ``stowe_csc``, for the payload
 processor's die, which carries three of them. The block is flat, holds
-ten SRAMs and 50,971 placed cells (fill, decap and tap cells aside), and
+ten SRAMs and 50,094 placed cells (fill, decap and tap cells aside), and
 runs on one clock at 115 MHz. This guide gives what you need to place,
 supply, clock, time and test it in the chip. The ports and the
 behaviour behind them are described in the Stowe-CSC interface
 document.
 
-Every figure below comes from the layout of commit 91a9a82 (run 17 in
+Every figure below comes from the layout of commit dcdd3c2 (run 26 in
 the layout runs, ``make signoff`` from a clean checkout), built with
 ``make final`` and measured on it by ``make handoff`` and by the
 sign-off's checks, unless another source is named. The package was built
-from commit 9f45bae in a second clean checkout, whose layout came out
-identical, byte for byte in its DEF (run 21 in the layout runs); its
-manifest names that commit for every file. This is release 1.2.1: the
-layout of release 1.2, with the parasitics files written in the
-standard capacitance unit (see How the views are built and checked).
-It supersedes the package of release 1.2 (commit 303701e), whose
-timing models it equals to the figures that the model check reports,
-and release 1.1 (commit e2d59d0). The manifest of each package names the layout that
-it was built from.
+from the same commit in a second clean checkout, whose layout came out
+identical, byte for byte in its DEF (run 27 in the layout runs). Its
+manifest names that commit for every file.
+
+This is release 1.3. Each coefficient bank now registers the SRAM
+address, write data, test address and background once for its four
+macros instead of once per macro, which saves 498 flip-flops, and
+synthesis builds fan-out trees as timing needs them. The layout was
+built anew, so the pins, the clock figures, the power, the drop, the
+scan chains and the parasitics all differ from those of release 1.2.1.
+Release 1.3 supersedes release 1.2.1 (layout of commit 91a9a82, package
+of commit 9f45bae) and every earlier release. The manifest of each
+package names the layout that it was built from.
 
 The hand-off package
 --------------------
@@ -94,9 +98,9 @@ the west or east edge, with its centre 0.36 um inside the edge (x = 0.36
 or 2137.08 um). No signal pin is on the north or south edge, because
 SRAM rows lie under them. The pins lie between y = 525 and 902 um, in
 the central band. ``reports/pins.txt`` lists every pin with its centre.
-All pins but ``clk`` and ``pix_data[59:54]`` stand at other heights
-than in release 1.1, so a chip floorplan made for release 1.1 or 1.0
-must take the table below.
+Every signal pin stands at another height than in release 1.2.1, so a
+chip floorplan made for release 1.2.1 or an earlier release must take
+the table below.
 
 .. list-table::
    :header-rows: 1
@@ -109,37 +113,37 @@ must take the table below.
      - 525.84 to 901.32
    * - ``pix_valid``, ``pix_ready``
      - west
-     - 566.16, 564.90
+     - 862.26, 863.52
    * - ``scan_en``
      - west
-     - 567.42
+     - 861.00
    * - ``rst_n``, ``test_mode``
      - west
-     - 610.26, 627.90
+     - 727.44, 724.92
    * - ``scan_clk``
      - west
-     - 658.14
+     - 721.14
    * - ``clk``
      - west
-     - 709.80
+     - 718.62
    * - ``scan_in[7:0]``
      - west
-     - 874.86 (bit 7) to 883.68 (bit 0)
+     - 537.18 (bit 7) to 559.86 (bit 0)
    * - ``cls_data[31:0]``
      - east
-     - 525.84 to 564.90
+     - 585.06 to 901.32
    * - ``cls_valid``, ``cls_ready``
      - east
-     - 567.42, 566.16
+     - 799.26, 798.00
    * - ``tile_data[63:0]``
      - east
-     - 576.24 to 825.72
+     - 784.14 to 882.42
    * - ``scan_out[7:0]``
      - east
-     - 592.62 to 611.52
+     - 747.60 to 824.46
    * - ``tile_valid``, ``tile_ready``
      - east
-     - 610.26, 609.00
+     - 787.92, 789.18
 
 The pins of one group are not always in bit order, and the groups
 interleave where their ranges overlap. Take each pin's place from
@@ -165,7 +169,7 @@ pin. ``pix_data[63:54]`` are reserved and join nothing inside, so their
 pins carry no gate area. Inside the block, the routed database passes
 the router's antenna check (sign-off), and the GDS passes ``make
 check-antenna``, which runs the kit's antenna deck with each diffusion
-counted only from the layer that joins it (run 22).
+counted only from the layer that joins it (run 26).
 
 Supply
 ------
@@ -219,13 +223,13 @@ its taps from ideal supplies, is given below. The specification allows
      - of 1.2 V
      - where (um)
    * - ``VDD``
-     - 7.80 mV
-     - 0.65%
-     - (2133.1, 517.9), east strip at the east edge
+     - 9.38 mV
+     - 0.78%
+     - (1803.8, 109.6), east strip, 110 um above the south edge
    * - ``VSS``
-     - 8.71 mV
-     - 0.73%
-     - (2136.4, 529.0), output buffer at the east edge
+     - 9.40 mV
+     - 0.78%
+     - (2113.8, 317.9), east strip, 24 um inside the east edge
 
 ``reports/ir_VDD.png`` and ``reports/ir_VSS.png`` map the drop of each
 rail at that power.
@@ -234,9 +238,9 @@ Clocks
 ------
 
 ``clk`` runs at 115 MHz (8.695 ns) and enters on the west edge at
-y = 709.80 um. Inside the edge it reaches the clock mux and the five
+y = 718.62 um. Inside the edge it reaches the clock mux and the five
 root gates, which are placed fixed in a column beside the pin, and the
-tree is built below them. ``scan_clk`` enters 52 um below ``clk``,
+tree is built below them. ``scan_clk`` enters 2.52 um above ``clk``,
 reaches the same mux and is used only with ``test_mode`` high, at up to
 20 MHz (50 ns). Route both pins as clocks from your own tree.
 
@@ -257,47 +261,47 @@ registers.
      - SRAMs (ns)
    * - func (``clk``)
      - slow
-     - 2.533 to 3.589
-     - 1.056
-     - 2.785
-     - 1.612 to 1.916
+     - 2.382 to 2.898
+     - 0.515
+     - 2.513
+     - 1.485 to 1.523
    * - func (``clk``)
      - typ
-     - 1.626 to 2.377
-     - 0.751
-     - 1.781
-     - 1.031 to 1.284
+     - 1.541 to 1.940
+     - 0.399
+     - 1.615
+     - 0.967 to 0.991
    * - func (``clk``)
      - fast
-     - 1.109 to 1.649
-     - 0.540
-     - 1.207
-     - 0.690 to 0.900
+     - 1.023 to 1.368
+     - 0.345
+     - 1.098
+     - 0.659 to 0.678
    * - shift (``scan_clk``)
      - slow
-     - 2.447 to 3.503
-     - 1.056
-     - 2.699
-     - 1.526 to 1.830
+     - 2.293 to 2.809
+     - 0.515
+     - 2.424
+     - 1.396 to 1.434
    * - shift (``scan_clk``)
      - typ
-     - 1.568 to 2.319
-     - 0.750
-     - 1.723
-     - 0.974 to 1.226
+     - 1.481 to 1.879
+     - 0.399
+     - 1.554
+     - 0.906 to 0.931
    * - shift (``scan_clk``)
      - fast
-     - 1.070 to 1.610
-     - 0.540
-     - 1.168
-     - 0.652 to 0.861
+     - 0.982 to 1.328
+     - 0.345
+     - 1.057
+     - 0.618 to 0.637
 
 These figures come from the view sessions, which leave the driver of
 the clock pin to the chip. The sign-off times the block on its own
 extraction and with the SDC's ``sg13g2_buf_4`` on every input, the
-clock pins included, and finds mean arrivals of ``clk`` of 2.827,
-1.807 and 1.223 ns at the three corners, 16 to 42 ps later. Its port
-registers are clocked within 0.251 ns of that mean at the slow corner,
+clock pins included, and finds mean arrivals of ``clk`` of 2.558,
+1.643 and 1.114 ns at the three corners, 16 to 45 ps later. Its port
+registers are clocked within 0.068 ns of that mean at the slow corner,
 against 0.5 ns allowed.
 
 Port budgets
@@ -349,8 +353,8 @@ by the reference in the clock table above.
 
 The delay from ``pix_valid`` and ``pix_data`` to ``pix_ready`` is
 given below for func, on the flat block and on the model
-(``reports/views.txt``). The longest path starts at ``pix_valid`` and
-the shortest at ``pix_data``. The shift views agree within 0.1 ps.
+(``reports/views.txt``). The longest path starts at ``pix_data`` and
+the shortest at ``pix_valid``. The shift views agree within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -361,27 +365,27 @@ the shortest at ``pix_data``. The shift views agree within 0.1 ps.
      - shortest, block (ns)
      - shortest, model (ns)
    * - slow
-     - 1.061
-     - 1.063
-     - 0.634
-     - 0.634
+     - 1.042
+     - 1.044
+     - 0.571
+     - 0.571
    * - typ
-     - 0.654
-     - 0.656
-     - 0.392
-     - 0.392
+     - 0.645
+     - 0.648
+     - 0.352
+     - 0.352
    * - fast
      - 0.419
      - 0.421
-     - 0.259
-     - 0.259
+     - 0.233
+     - 0.232
 
 Your source of ``pix_valid`` and ``pix_data`` and your receiver of
 ``pix_ready`` therefore share one cycle with this path. Keep each side
 within its budget of 3.5 ns. Your source must drive its pins within
 3.5 ns of the reference edge, and your receiver may take at most 3.5 ns
 from ``pix_ready`` to its register, setup included. With both budgets
-used in full, the sign-off meets the path with 0.367 ns to spare in
+used in full, the sign-off meets the path with 0.389 ns to spare in
 func at the slow corner.
 
 Outputs are loaded with 20 fF, and inputs are driven by an
@@ -419,10 +423,10 @@ the east edge, and no chain inverts.
 
    * - chains
      - flip-flops each
-   * - 0 to 6
-     - 969
-   * - 7
-     - 968
+   * - 0, 3, 4, 6 and 7
+     - 907
+   * - 1, 2 and 5
+     - 906
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``rst_n`` high,
 and clock ``scan_clk`` at up to 20 MHz. ``test_mode`` steers the clock
@@ -442,14 +446,13 @@ BIST_STATUS (0x0111) bits 1:0 read 3 and nothing else changes. End the
 strip with eos or CONTROL bit 0 and write again.
 
 Otherwise the test runs March C- on all ten SRAMs at once, with
-``pix_ready`` low throughout. In the testbench's bist run it kept the
-block busy for 10,256 cycles, 89.2 us at 115 MHz. A read of
-BIST_STATUS sent after the start is accepted once the test has ended,
-and bits 1:0 then read 2. Bit 2 is high when every SRAM passed, and
-bits 12:3 hold the fail flags of ``coef_a0`` to ``coef_a3``,
-``coef_b0`` to ``coef_b3``, ``linebuf_class`` and ``linebuf_mask``, in
-that order. The test leaves every coefficient word at zero, so reload
-the coefficients before imaging.
+``pix_ready`` low throughout. A read of BIST_STATUS sent after the start
+is accepted once the test has ended, and bits 1:0 then read 2. Bit 2 is
+high when every SRAM passed, and bits 12:3 hold the fail flags of
+``coef_a0`` to ``coef_a3``, ``coef_b0`` to ``coef_b3``,
+``linebuf_class`` and ``linebuf_mask``, in that order. The test leaves
+every coefficient word at zero, so reload the coefficients before
+imaging.
 
 Every SRAM is accessed every other cycle during the test, which is the
 heaviest macro load of the block. The test still draws less than full
@@ -462,24 +465,24 @@ load, because the pipeline stands still.
      - memory test
      - full load
    * - total power (mW)
-     - 22.25
-     - 33.01
+     - 21.37
+     - 33.19
    * - SRAMs (mW)
      - 12.15
      - 0.21
    * - worst drop, ``VDD`` (mV)
-     - 1.96, 0.31 of full load's
-     - 6.24
+     - 2.56, 0.34 of full load's
+     - 7.50
    * - worst drop, ``VSS`` (mV)
-     - 2.12, 0.30 of full load's
-     - 6.97
+     - 2.45, 0.33 of full load's
+     - 7.52
 
-The test's worst drop lies beside the clock entry on the west edge,
-near y = 696 to 699 um and far from the taps. Its power comes from the
-first March C- pass of the bist run (25,800 to 110,900 ns), at the
-typical corner. The SRAMs then draw 59 times their full-load power, but
-the cells draw about a third of theirs, so the test's total stays at
-67% of full load.
+The test's worst drop on ``VDD`` lies where full load's does, and on
+``VSS`` beside the clock entry on the west edge, near y = 711 um and far
+from the taps. Its power comes from the first March C- pass of the bist
+run (25,800 to 110,900 ns), at the typical corner. The SRAMs then draw
+59 times their full-load power, but the cells draw 28% of theirs, so the
+test's total stays at 64% of full load.
 
 Power modes
 -----------
@@ -498,32 +501,32 @@ activity of each testbench run's steady traffic.
      - clock network (mW)
      - cells against full load
    * - full load (``workload``)
-     - 33.01
-     - 32.80
+     - 33.19
+     - 32.98
      - 0.21
-     - 10.06
+     - 10.81
      -
    * - idle
-     - 1.41
-     - 1.41
+     - 1.67
+     - 1.66
      - 0.003
-     - 1.25
-     - 4.3% (at most 15%)
+     - 1.50
+     - 5.0% (at most 15%)
    * - 512-pixel window
-     - 9.67
-     - 9.64
+     - 9.91
+     - 9.88
      - 0.03
-     - 3.53
-     - 29.4% (at most 45%)
+     - 3.92
+     - 29.9% (at most 45%)
    * - memory test
-     - 22.25
-     - 10.10
+     - 21.37
+     - 9.21
      - 12.15
-     - 4.81
+     - 4.84
      -
 
 In idle every root gate is closed, and the clock network up to them is
-most of what remains. In the window run none of the 16 memory-test
+most of what remains. In the window run none of the 10 memory-test
 gates, the 5 coefficient staging gates and the 102 configuration gates
 opens (``make gate-activity``).
 
@@ -540,7 +543,7 @@ How the views are built and checked
      - the GDS merge of the final layout with the kit's cell and SRAM
        layouts
      - every cell below the top has shapes (but 12 of the SRAMs'
-       frame cells, which are empty in the kit too), 261 cells equal
+       frame cells, which are empty in the kit too), 262 cells equal
        the kit's own shape for shape, ten SRAMs and every cell of the
        DEF placed, nothing on TopMetal2 (``make check-gds``)
    * - abstract
@@ -557,47 +560,46 @@ How the views are built and checked
        to ``pix_ready`` on a line of its own, timed on the flat block
        and again on the model in a top that holds only the abstract and
        the model, with the same SDC and the same parasitics. They must
-       agree within 10 ps, and agreed within 6.0 ps (the path within
-       2.2 ps).
+       agree within 10 ps, and agreed within 6.3 ps (the path within
+       2.7 ps).
    * - netlist
      - the final layout
      - eight chains traced from ``scan_out`` back to ``scan_in``, all
-       7,751 scan flip-flops on them
+       7,253 scan flip-flops on them
    * - parasitics
      - the flow's last extraction, with the platform's rules and the
        kit's cut resistances, as the sign-off extracts, with each
        corner's scale folded into the values
-     - the sign-off's parasitics check finds every one of the 51,617
+     - the sign-off's parasitics check finds every one of the 50,740
        loaded nets annotated in its own extraction of the same layout
    * - constraints
      - the block's SDC of each mode, as the sign-off reads it
-     - the sign-off's sdc, constrained and exceptions checks (run 17)
+     - the sign-off's sdc, constrained and exceptions checks (run 26)
 
 The three parasitics files hold one extraction. The flow writes the
 slow and fast corners as the typical extraction with the corner's scale
 in the ``*C_UNIT`` line (1.12 and 0.88 pF), as the sign-off's own
-extraction does; ``scripts/spef_units.py`` folds that scale into every
+extraction does. ``scripts/spef_units.py`` folds that scale into every
 capacitance and writes ``*C_UNIT 1 PF``, so any reader takes the files
 as they are. It checks that the total it writes is the scale times what
-it read, and reports the totals in ``reports/spef_CORNER.txt``: 885.2 pF
-at the slow corner, 790.4 pF typical and 695.6 pF fast. The slow total
-is 2.1% more than the 866.9 pF of the sign-off's own extraction, which
-uses another extraction engine. The timing models built on these files
-agree with those of release 1.2 to every figure of the model check.
+it read, and reports the totals in ``reports/spef_CORNER.txt``. They are
+763.3 pF at the slow corner, 681.5 pF typical and 599.7 pF fast. The
+slow total is 2.3% more than the 746.2 pF of the sign-off's own
+extraction, which uses another extraction engine.
 
 Open points
 -----------
 
-The whole sign-off of this layout (runs 17, 18, 20, 22 and 23) passes every
-check, DRC and LVS with the kit's decks included, with a setup slack of 0.171 ns in
-func at the slow corner and a hold slack of 0.105 ns in func and shift
-at the fast corner. Its one open item is the cleaned-latency goal of
-``test=classifier`` (99 cycles against 64), which that run's register
-beats between the pixels a code depends on cause (see Open items in the
-README). The starting utilization of the frozen outline is 57.3%
-against the 56% target.
+The whole sign-off of this layout (run 26) passes every check, DRC and
+LVS with the kit's decks included, and every own check of the project,
+with a setup slack of 0.389 ns in func at the slow corner and a hold
+slack of 0.100 ns in func and shift at the fast corner. Its one open item is the
+cleaned-latency goal of ``test=classifier`` (99 cycles against 64),
+which that run's register beats between the pixels a code depends on
+cause (see the project's open items). The starting utilization of the
+frozen outline is 55.6%, which meets the 56% target.
 
 Release 1.0 holds fault R2 of the design review, in which the second
 pixel of a line that follows a COEF_COMMIT and classifier writes waits
 four cycles longer than the interface document allows. Releases 1.1,
-1.2 and 1.2.1 are free of it, because commit 02950b7 fixes it.
+1.2, 1.2.1 and 1.3 are free of it, because commit 02950b7 fixes it.
