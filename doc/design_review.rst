@@ -631,15 +631,15 @@ twelve runs; that probe is not part of the testbench.
        read path starts at the macros as before.
      - none
      - No fault.
-     - sign-off exceptions and slack, run 25
+     - sign-off exceptions and slack, run 26
    * - B7
      - Each shared register drives four macros across two rows, so its
        wire is longer. Before repair, placement showed a hold miss of
        0.597 ns and a slew of 0.707 ns against 0.595 ns at ``A_DIN``.
      - risk
      - Repair and the ECO close both: no slew, load or fanout miss,
-       and sign-off hold slack +0.099 ns against +0.105 ns in run 23.
-     - sign-off slack and electrical, run 25
+       and sign-off hold slack +0.0995 ns against +0.105 ns in run 23.
+     - sign-off slack and electrical, run 26
    * - B8
      - Ports, latency and throughput. Request, macro and capture edges
        are unchanged.

@@ -623,7 +623,7 @@ which takes out 498 flip-flops and 12 clock gates. Synthesis now also
 builds fan-out trees as timing needs them, because layout keeps the
 netlist's buffers. The netlist then has more cells but less area: the
 trees are built of small inverters in place of buffers. Run 24 in
-``runs/`` breaks the area down by unit and by class, and run 25 gives
+``runs/`` breaks the area down by unit and by class, and run 26 gives
 the result.
 
 Outline
@@ -646,7 +646,7 @@ synthesis of the changed units took the netlist of release 1.2.1 to
 (see finding W6 of the design review). The shared bank registers and
 the fan-out trees of release 1.3 bring the current netlist back to
 762,529 um2 in the 1,371,463 um2 of free area, a starting utilization
-of 55.6% against the 56% of the rule (run 25). It places at 58.8% and
+of 55.6% against the 56% of the rule (run 26). It places at 59.0% and
 routes with no overflow. ``make check-floorplan`` fails on a starting
 utilization over 56% unless the pending file lists it.
 
