@@ -253,3 +253,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,187,914
+   * - :doc:`27 <27_release>`
+     - dcdd3c2, 2f10037
+     - hand-off and release sign-off of release 1.3
+     - 0.389
+     - 0
+     - 0.0995
+     - none
+     - 0, 0
+     - 2,187,914
