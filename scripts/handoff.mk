@@ -1,6 +1,6 @@
 # Hand-off package, views and the whole sign-off
 
-.PHONY: handoff views signoff signoff-summary-fails power-runs power-ratios power-ratios-fails check-lef check-lef-fails \
+.PHONY: handoff views signoff signoff-summary-fails power-runs power-breakdown macro-power macro-power-settings macro-power-fails power-ratios power-ratios-fails check-lef check-lef-fails \
 	check-gds check-gds-fails spef-units-fails compare-views-fails manifest-fails picture placement-picture check-clock-entry check-clock-entry-fails
 
 # Refuse a layout folder apart from the build folder
@@ -183,7 +183,49 @@ $(call POWER_REPORTS,$(HANDOFF_RUNS)): $(BUILD)/signoff-power-%/report.json: $(H
 	  --out $(BUILD)/signoff-power-$* 2>&1 | tee $(BUILD)/signoff-power-$*.log
 	test -s $@
 
-power-runs: $(call POWER_REPORTS,$(POWER_RUNS))
+power-runs: $(call POWER_REPORTS,$(HANDOFF_RUNS))
+
+# Memory access power: each run's setting (signoff/power/RUN.macros.toml)
+# against the reads and writes of its activity, priced with the Liberty's
+# energies at the analysis corner
+MACRO_LIB_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+CLOCK_PERIOD_NS := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+MACRO_POWER = $(PYTHON) scripts/macro_power.py --lib-dir $(MACRO_LIB_DIR) --period-ns $(CLOCK_PERIOD_NS)
+MACRO_RUNS = $(foreach run,$(HANDOFF_RUNS),$(run)=$(BUILD)/signoff-power-$(run))
+macro-power: $(call POWER_REPORTS,$(HANDOFF_RUNS))
+	$(MACRO_POWER) table $(MACRO_RUNS)
+	$(MACRO_POWER) check $(MACRO_RUNS)
+
+# Write the settings anew from this build's power runs, after a change of
+# the testbench or of the memories' access schedule; the power runs must
+# then be made again with them (POWER_FORCE=1)
+MACRO_SOURCE ?= the power runs of commit $(HANDOFF_COMMIT)
+macro-power-settings: $(call POWER_REPORTS,$(HANDOFF_RUNS))
+	$(MACRO_POWER) generate $(MACRO_RUNS) --source "$(MACRO_SOURCE)"
+
+# Cell power by class and unit, and the clock tree by level and gate, at
+# full load and in idle
+power-breakdown: $(call POWER_REPORTS,workload idle)
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff-power-workload --period-ns $(CLOCK_PERIOD_NS) \
+	  --title "Full load (test=workload)"
+	$(PYTHON) scripts/power_breakdown.py $(BUILD)/signoff-power-idle --period-ns $(CLOCK_PERIOD_NS) \
+	  --title "Idle (test=idle)"
+
+# The check must fail once one coefficient memory reads a fifth more often
+# than its run's setting allows for
+MACRO_DAMAGED = $(CHECKS)/macro_power_damaged
+MACRO_DAMAGED_PIN = u_front.u_bank_a.u_sram_0.u_macro
+macro-power-fails: $(BUILD)/signoff-power-workload/report.json
+	rm -rf $(MACRO_DAMAGED) && mkdir -p $(MACRO_DAMAGED)/activity $(MACRO_DAMAGED)/power
+	cp $(BUILD)/signoff-power-workload/report.json $(MACRO_DAMAGED)/
+	cp $(BUILD)/signoff-power-workload/power/instances.tsv $(MACRO_DAMAGED)/power/
+	awk '/"::so::activity\($(MACRO_DAMAGED_PIN)\.A_(CLK|REN|MEN)\)"/ {sub(/\{/, ""); sub(/\}/, ""); \
+	  printf "%s %s {%g %g}\n", $$1, $$2, $$3 * 1.2, $$4 * 1.2; next} {print}' \
+	  $(BUILD)/signoff-power-workload/activity/activity.tcl > $(MACRO_DAMAGED)/activity/activity.tcl
+	! cmp -s $(BUILD)/signoff-power-workload/activity/activity.tcl $(MACRO_DAMAGED)/activity/activity.tcl
+	! $(MACRO_POWER) check workload=$(MACRO_DAMAGED) > $(MACRO_DAMAGED).log
+	grep "^FAIL workload: RM_IHPSG13_1P_512x64_c2_bm_bist" $(MACRO_DAMAGED).log
+	$(MACRO_POWER) check workload=$(BUILD)/signoff-power-workload
 
 power-ratios: $(call POWER_REPORTS,$(POWER_RUNS))
 	$(PYTHON) scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--$(run) $(BUILD)/signoff-power-$(run)/report.json) \
@@ -290,7 +332,7 @@ check-clock-entry-fails:
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
 SIGNOFF_ARGS ?=
-SIGNOFF_SCRIPTS := power-runs power-ratios check-gating check-floorplan check-tm2 check-antenna ir-map scan-shift reset-x bist-kit report-clock \
+SIGNOFF_SCRIPTS := power-runs macro-power macro-power-fails power-ratios check-gating check-floorplan check-tm2 check-antenna ir-map scan-shift reset-x bist-kit report-clock \
 	gate-activity port-registers check-clock-entry
 SIGNOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_FLOW=$(FLOW) NETLIST=$(FLOW)/final.def GDS=$(FLOW)/final.gds \
 	IR_DIR=$(SIGNOFF_OUT)/ir IR_DEF=$(FLOW)/final.def DEF=$(FLOW)/final.def NETSIM_DIR=$(BUILD)/netsim CLOCK_STAGE=final \

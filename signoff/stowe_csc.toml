@@ -1,5 +1,5 @@
 # Stowe-CSC sign-off, one flat level
-include = ["signoff/stowe_csc.limits.toml", "signoff/power/$power_run.toml"]
+include = ["signoff/stowe_csc.limits.toml", "signoff/power/$power_run.toml", "signoff/power/$power_run.macros.toml"]
 design = "design.json"
 patience = 3
 
