@@ -73,3 +73,17 @@ endef
 
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV = $(call prove_equal,$(EQUIV_NETLIST),build/equiv)
+
+# Proof that a mutant which the testbench lets survive changes nothing: the
+# RTL with tests/cases/mutants/N.patch applied is synthesized and proved
+# equal to the RTL as it stands
+MUTANT ?= 16
+MUTANT_DIR = $(BUILD)/mutant-$(MUTANT)
+mutant-proof: EQUIV_STAGES = $(MUTANT_DIR)/synth/stages
+mutant-proof:
+	rm -rf $(MUTANT_DIR) && mkdir -p $(MUTANT_DIR)/rtl
+	cp $(RTL_FILES) $(MUTANT_DIR)/rtl/
+	patch -d $(MUTANT_DIR) -p0 --no-backup-if-mismatch < tests/cases/mutants/$(MUTANT).patch
+	! diff -q -r rtl $(MUTANT_DIR)/rtl > /dev/null
+	$(call synthesize,$(addprefix $(MUTANT_DIR)/,$(RTL_FILES)),$(MUTANT_DIR)/synth/stowe_csc.v)
+	$(call prove_equal,$(MUTANT_DIR)/synth/stowe_csc.v,$(MUTANT_DIR)/equiv)
