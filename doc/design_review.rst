@@ -652,3 +652,97 @@ twelve runs; that probe is not part of the testbench.
      - document
      - Corrected in the sections on memories and the cell budget.
      - this review
+
+Review of the banks' write-data gate
+------------------------------------
+
+Each bank's write-data register loads only for a coefficient write,
+under a clock gate of its own, where it used to load on every request.
+The change was reviewed before layout by working request sequences
+through the RTL edge by edge, against both memory models, which use
+``A_DIN`` only with the memory and write enables high. A simulation
+that kept the old register as a shadow and compared it with the new one
+at every macro access found no difference at any of the 16,248 macro
+writes of the twelve runs, and about 551,000 reads saw other data on
+``A_DIN``, always with ``A_WEN`` low; that probe is not part of the
+testbench. Three deliberate faults were run against the bench: the
+write qualifier inverted and the data loaded one edge late each fail 11
+of the 12 runs, and the data loaded only for the first macro of a bank
+fails six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - D1
+     - A coefficient write. The bank's request, write enable and write
+       data are valid for one cycle; at its end the bank loads address
+       and data and the addressed wrapper its enables, all on the bank's
+       clock, and the macro samples them at the next edge.
+     - none
+     - No fault.
+     - every run that checks data; the late-load fault fails 11 of 12
+   * - D2
+     - A read after a write, and a write after a read. A write enable
+       after an edge implies request and write at that edge, where the
+       data loads, so the macro never samples stale data with its write
+       enable high.
+     - none
+     - No fault.
+     - the inverted-qualifier fault fails 11 of 12; hold at the macro
+       pins by sign-off slack
+   * - D3
+     - A write to one macro, then reads of the other macros of the bank.
+     - none
+     - No fault.
+     - the wrappers' ``access |=> !access`` assertion; the first-macro
+       fault fails ``test=workload``, ``window``, ``slowline``,
+       ``config``, ``malformed`` and ``strips``
+   * - D4
+     - Reset and scan. The bank's test enable is high during reset, so
+       the new gate passes the clock and the data loads known values
+       while the memory enable is held low, as before. In shift the data
+       flip-flops are part of the chains.
+     - none
+     - No fault. Finding B4 still holds.
+     - ``test=reset``; ``make scan-shift`` on the layout. No check
+       follows the data register in four states.
+   * - D5
+     - The memory test. With ``A_BIST_EN`` high the macro takes the test
+       background, so the write data plays no part.
+     - none
+     - No fault.
+     - ``test=bist``, ``test=faults``, ``make bist-kit``
+   * - D6
+     - Whether the write enable is known whenever a request is. It comes
+       from reset flip-flops, and a request selects exactly one macro,
+       so the gate opens exactly when one wrapper sets its write enable.
+     - none
+     - No fault. The gate's enable path is timed with the request gate's.
+     - the read-ahead's one-request-a-cycle assertion; sign-off slack
+   * - D7
+     - Other readers of the write data. Only the four ``A_DIN``
+       connections read it.
+     - none
+     - No fault.
+     - none needed
+   * - D8
+     - The gate-activity rules now require the new gates to stay shut in
+       the window run. That run writes 512 coefficients a bank during its
+       setup, which ends at 107,883 ns, before the power window starts
+       at 121,800 ns.
+     - none
+     - The rule holds, and fails if the data register goes back to every
+       request (each bank reads 14,342 times in the window).
+     - ``make gate-activity`` on the layout
+   * - D9
+     - The wrapper's comments and the specification's section on
+       memories still said that the data loads on every request.
+     - document
+     - Corrected.
+     - this review

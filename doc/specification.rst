@@ -384,10 +384,14 @@ holds the macro's enable flip-flops, its clock gate and the register
 that captures its read data. The line-buffer wrappers also hold the
 address and data flip-flops in front of their macro. A coefficient
 bank holds one set of address, write data, test address and background
-flip-flops for its four macros, under one clock gate each for
-functional and test requests. Only the macro whose enable flip-flop is
-set samples them, so the four macros see what their own registers would
-hold, for 498 fewer flip-flops.
+flip-flops for its four macros, for 498 fewer flip-flops. The address
+loads on every functional request, the write data only on a write, and
+the test address and background on every test request, each under a
+clock gate of its own. Only the macro whose enable flip-flop is set
+samples them, so the four macros see what their own registers would
+hold. A read leaves the write data as it was, which the macro ignores
+with its write enable low, so the 128 data flip-flops of the two banks
+are not clocked while coefficients are only read.
 
 .. list-table:: Wrapper timing
    :header-rows: 1

@@ -27,16 +27,19 @@ module coef_bank (
   logic [3:0]       macro_valid;
   logic             bist_start;
   logic             gclk_request;
+  logic             gclk_write;
   logic             gclk_bist_request;
   logic [8:0]       addr_q;
   logic [63:0]      din_q;
   logic [8:0]       bist_addr_q;
   logic             bist_din;
 
-  // Register the address and data once for the four macros
+  // Register the address and write data once for the four macros
   // Only the macro whose request flop is set is enabled on the next edge,
-  // so the others ignore these pins. The flops have no reset, as in the
-  // wrappers, so that a reset cannot move a macro input near its edge.
+  // so the others ignore these pins. The data flops load only for a write,
+  // since a read leaves A_DIN unused with the write enable low. The flops
+  // have no reset, as in the wrappers, so that a reset cannot move a macro
+  // input near its edge.
   clock_gate u_gate_request (
     .clk     (clk),
     .en      (req),
@@ -44,9 +47,19 @@ module coef_bank (
     .gclk    (gclk_request)
   );
 
+  clock_gate u_gate_write (
+    .clk     (clk),
+    .en      (req && we),
+    .test_en (scan_en),
+    .gclk    (gclk_write)
+  );
+
   always_ff @(posedge gclk_request) begin
     addr_q <= column[8:0];
-    din_q  <= wdata;
+  end
+
+  always_ff @(posedge gclk_write) begin
+    din_q <= wdata;
   end
 
   // Register the test address and background once for the four macros

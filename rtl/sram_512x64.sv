@@ -1,7 +1,7 @@
 // 512x64 SRAM wrapper
 // The address and data registers in front of the macro are the bank's,
 // shared by its four macros (coef_bank); the wrapper registers the
-// enables of its own macro on the same edge.
+// enables of its own macro on the edge that loads the address.
 
 module sram_512x64 (
   input  logic        clk,
@@ -44,8 +44,8 @@ module sram_512x64 (
   // Register the functional request
   // The flops in front of the macro have no reset, so a reset cannot move
   // the address or data inside the macro's setup and hold window. The bank
-  // loads addr_q and din_q on the same edge, for a request to any of its
-  // macros.
+  // loads addr_q on the same edge, for a request to any of its macros, and
+  // din_q with it for a write.
   always_ff @(posedge clk) begin
     men <= req;
     wen <= req && we;

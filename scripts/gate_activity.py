@@ -20,6 +20,7 @@ CLOSED_IN_WINDOW = {
     ],
     "coefficient load and staging": [
         r"^u_front\.u_prefetch\.u_gate_(stage_low|stage_high|raw|read_addr|read_word)$",
+        r"^u_front\.u_bank_[ab]\.u_gate_write$",
     ],
     "configuration registers": [
         r"^u_front\.u_ingress\.u_gate_(cfg|response|window_regs)$",
