@@ -11,7 +11,7 @@ set_thread_count $::env(FLOW_THREADS)
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $::clock_cluster_size \
-  -sink_clustering_max_diameter $::clock_cluster_diameter -balance_levels
+  -sink_clustering_max_diameter $::clock_cluster_diameter -max_slew $::clock_max_slew
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement

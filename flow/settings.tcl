@@ -64,10 +64,17 @@ set ::port_net_slew 0.3
 set ::port_net_buffer sg13g2_buf_4
 
 # Clock tree
-set ::clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The registers behind one gate lie far apart (the median gate's span
+# 80 by 100 um, the largest the whole west strip), so a leaf cluster
+# 300 um across is needed to gather eight of them, the Liberty's fanout
+# limit. Leaves aim at 160 ps at the slow corner, which keeps the typical
+# clock-pin slew below the 150 ps limit, and buf_2 serves the small
+# leaves (run 29).
+set ::clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_root_buffer sg13g2_buf_16
 set ::clock_cluster_size 8
-set ::clock_cluster_diameter 60
+set ::clock_cluster_diameter 300
+set ::clock_max_slew 0.16
 set ::hold_margin 0.05
 
 # Extraction of the routed design
