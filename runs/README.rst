@@ -262,3 +262,21 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,187,914
+   * - :doc:`28 <28_power_breakdown>`
+     - dcdd3c2
+     - power runs, memory access and cell power by class and unit
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`29 <29_clock_tree_power>`
+     - b877a77 and trials
+     - GDS and the power check of each trial
+     - 0.071 (flow)
+     - 0
+     - 0.095 (flow)
+     - none
+     - 0
+     -

@@ -80,6 +80,7 @@ def main():
 
     # Cell power of idle and window against full load
     failed = 0
+    lines.append("Cell power against full load's cell power; the memories are left out")
     lines.append("%-9s %9s %9s  %s" % ("run", "of full", "limit", "verdict"))
     for name in ("idle", "window"):
         ratio = runs[name]["cells"] / full
