@@ -42,6 +42,8 @@ proc report_figures {when} {
   }
   if {$mode eq "func"} {
     measure_port_skew
+    puts [format "eco: %s %s: %d register clock pins over %.3f ns of slew at %s" $mode $when \
+      [clock_slew_misses] $::eco_clock_slew [lindex $::corners 0]]
   }
   puts [format "eco: %s %s: %d slew, %d load and %d fanout violations over all corners" $mode $when \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -130,6 +132,86 @@ proc trim_port_skew {} {
   return [llength $resized]
 }
 
+# Upsize the leaf buffer of each register whose clock-pin slew misses
+# A leaf cluster can hold registers on both sides of a macro row, and its
+# routed wire then runs round the row, far longer than the tree builder
+# estimated. The sign-off allows 150 ps at the typical corner; the bound
+# here is at the slow corner, where slews are about 1.4 times the typical.
+proc clock_slew_misses {} {
+  set corner [lindex $::corners 0]
+  set count 0
+  foreach pin [flop_clock_pins] {
+    with_output_to_variable text [list report_slews -scenes $corner -digits 5 $pin]
+    if {[regexp {\^ ([0-9.]+):([0-9.]+)} $text -> least most] && $most > $::eco_clock_slew} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc repair_clock_slew {} {
+  set corner [lindex $::corners 0]
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set leaves [dict create]
+  foreach pin [flop_clock_pins] {
+    with_output_to_variable text [list report_slews -scenes $corner -digits 5 $pin]
+    if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> least most]} {
+      error "eco: no rising slew at [get_full_name $pin]"
+    }
+    if {$most > $::eco_clock_slew} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [list [get_full_name $pin] $most]
+    }
+  }
+  set count 0
+  dict for {name misses} $leaves {
+    set master [get_property [get_cells $name] ref_name]
+    set index [lsearch -exact $::clock_buffers $master]
+    set worst [lindex [lsort -real -decreasing -index 1 $misses] 0]
+
+    # A leaf that misses by little gets the next size; one that misses by
+    # far, or is the largest, gets a buffer beside the registers that miss,
+    # since its wire, not its drive, sets their slew
+    if {$index >= 0 && $index < [llength $::clock_buffers] - 1 && [lindex $worst 1] < 1.5 * $::eco_clock_slew} {
+      set bigger [lindex $::clock_buffers [expr {$index + 1}]]
+      replace_cell $name $bigger
+      puts [format "eco: clock slew %.3f ns at %s at %s, leaf %s from %s to %s" \
+        [lindex $worst 1] [lindex $worst 0] $corner $name $master $bigger]
+      incr count
+      continue
+    }
+    # The buffer serves the worst register and those that miss near it;
+    # others of the leaf wait for the next round
+    set box [[$block findITerm [lindex $worst 0]] getBBox]
+    set worst_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set worst_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach miss $misses {
+      set pin [lindex $miss 0]
+      set box [[$block findITerm $pin] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {abs($pin_x - $worst_x) + abs($pin_y - $worst_y) > $::eco_clock_reach} {
+        continue
+      }
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    insert_buffer -buffer_cell $::eco_clock_buffer -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name eco_clock -net_name eco_clock_net
+    puts [format "eco: clock slew %.3f ns at %s at %s, %d register(s) of leaf %s (%s) get a buffer at (%.1f, %.1f)" \
+      [lindex $worst 1] [lindex $worst 0] $corner [llength $pins] $name $master $x $y]
+    incr count
+  }
+  return $count
+}
+
 # Count what the sign-off would fail: limits at any corner, setup at the
 # slow corner and port-register skew in the functional pass, hold at every
 # corner
@@ -138,6 +220,7 @@ proc misses {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
   if {$mode eq "func"} {
     incr count [llength [port_skew_misses 0.0]]
+    incr count [clock_slew_misses]
   }
   foreach corner $::corners {
     set scene [sta::find_scene $corner]
@@ -203,6 +286,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
   buffer_macro_inputs
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   if {$mode eq "func"} {
+    repair_clock_slew
     trim_port_skew
     repair_timing -setup -repair_tns 100 -setup_margin $::eco_setup_margin
   }

@@ -98,6 +98,11 @@ set ::eco_rounds 3
 set ::eco_pin_buffer sg13g2_buf_4
 # Port registers are brought this far inside the sign-off's skew limit
 set ::eco_skew_margin 0.03
+# Clock-pin slew at the slow corner above which a leaf buffer is upsized,
+# or above half as much again gets a buffer beside its registers
+set ::eco_clock_slew 0.19
+set ::eco_clock_buffer sg13g2_buf_8
+set ::eco_clock_reach 80.0
 
 # Routing
 set ::route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
