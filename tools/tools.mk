@@ -44,6 +44,9 @@ EQUIV_STAGES ?= $(dir $(SYNTH_NETLIST))stages
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
 EQUIV_DROPPED_PORTS := scan_out
+# replace: each power-up of the netlist acts as one of the RTL; reset: both
+# from reset, with the registers that reset leaves unset chosen freely
+EQUIV_MODE ?= replace
 
 # Turn each dropped output of the netlist copy into a wire
 EQUIV_DROP_PORTS := for my $$p (split " ", $$ENV{PORTS}) { s/(module\s+\S+\s*\([^;]*?)\s*,\s*\Q$$p\E\b/$$1/ or die "no port $$p\n"; s/\boutput\s+(\[[^\]]*\]\s*)?\Q$$p\E\s*;/wire $$1$$p;/ or die "no output $$p\n"; }
@@ -63,8 +66,9 @@ $(if $(filter %.def,$(1)),@echo "equiv: writing the netlist of $(1)"
 	$(if $(filter %.def,$(1)),$(2)/layout.v,$(1)) > $(2)/in/net.v
 @cp -r $(EQUIV_STAGES) $(2)/in/stages
 @sed -e 's|@LIBS@|$(foreach lib,$(SLOW_LIBS),'\''$(lib)'\'',)|; s|,\]|]|' \
-	-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+	-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@MODE@|$(EQUIV_MODE)|' \
 	tools/equiv/stowe_csc.yaml.tmpl > $(2)/job.yaml
+$(if $(filter reset,$(EQUIV_MODE)),@printf 'reset: {rst_n: 0}\nreset_cycles: 4\nunset_registers: chosen_after_reset\n' >> $(2)/job.yaml)
 @echo "equiv: proving, up to $(EQUIV_BUDGET_S) s, log in $(2)/eqcheck.log"
 @status=0; cd $$(realpath $(2)) && { $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; }; \
 	{ grep -E 'Verdict|Found difference|diagnosis' run.log || true; } | tail -n 5; \
