@@ -403,6 +403,32 @@ faults. ``model/make_cases.py`` gives the plusargs of the run and
 refuses to write the cases unless ``design.json`` lists them exactly,
 so the two cannot drift apart.
 
+Memory access power
+-------------------
+
+The sign-off's power analysis gives each SRAM only a small part of its
+access energy, because it weighs the read and write energy of the clock
+pin by the product of the enables' duties over the run. Each power run
+therefore states its memories' access power in
+``signoff/power/RUN.macros.toml`` (``macro_mw``, which the analysis adds
+to every instance of a memory). ``make macro-power-settings`` writes
+these files from a build's power runs with ``scripts/macro_power.py``.
+It counts each memory's reads and writes per second from the run's
+activity (the cycles on which its read or write enable is high) and
+prices them with the Liberty's read and write energy at the typical
+corner, less the analysis' own internal figure for the instance. It
+refuses a run in which a memory's clock does not rise on every access
+cycle, in which read and write enables overlap, or in which a memory
+changes between its function and test ports.
+
+``make macro-power`` runs inside ``make signoff`` on the power runs of
+the workload, idle, window and memory test. It fails when a run's
+activity gives a memory power more than 1% from what the run's setting
+states, so a change of the testbench or of the access schedule cannot
+leave a stale figure, and when a run's memory figure does not hold its
+setting. ``make macro-power-fails`` must see it fail on a copy of the
+workload run in which one coefficient memory reads a fifth more often.
+
 Gate activity
 -------------
 
@@ -473,43 +499,85 @@ Mutants
 
 The sign-off draws 30 mutants over all modules and 20 more in control
 logic. With the ``faults`` run and the test-mode section the bench
-catches 26 of the 30 and 17 of the 20. The survivors change no output,
-by the arguments below, so no input sequence can catch them. These are
-arguments, not proofs: the sign-off's own proofs ran out of time (see
-the end of this section), and no other proof was made.
+catches 26 of the 30 and 17 of the 20. Each survivor was taken to the
+equivalence check with ``make mutant-proof MUTANT=N``: the RTL with the
+mutant's patch from ``tests/cases/mutants/`` applied is synthesized and
+proved against the RTL as it stands, with registers free to differ and
+the memories compared at their pins. One survivor is proved equivalent.
+The other six are surviving mutants that the testbench misses: two
+change what a memory sees at its pins, and the equivalence check found
+no proof for four.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no output changes
-   * - ``clear_q`` of the memory test set again whenever the sequencer
+     - change
+     - equivalence check
+     - status
+   * - 16
+     - bit 0 of a band-3 partial product inverted (``rtl/calibration.sv``)
+     - equivalent
+     - not a miss: the other partial products enter the sum shifted by
+       at least four bits, so the bit changes only bit 0 of the
+       product, which is dropped with bits 11:0
+   * - 101
+     - the read-ahead's hold ignores the memory test's busy flag
+       (``rtl/coef_prefetch.sv``)
+     - not equivalent: ``A_REN`` of ``u_front.u_bank_a.u_sram_0``
+       differs
+     - missed: the hold loses the first cycle of a memory test, so a
+       queued read can reach the macro's function port then; every
+       bench run still passes, and no argument shows that no output
+       can change
+   * - 106
+     - the read enable of bank B's macro 2 raised on writes
+       (``rtl/sram_512x64.sv``)
+     - not equivalent: ``A_REN`` of ``u_front.u_bank_b.u_sram_2``
+       differs
+     - missed: on a coefficient write the macro sees its read enable
+       high with the write enable; every bench run still passes, and no
+       argument shows that no output can change
+   * - 4
+     - ``clear_q`` of the memory test set again whenever the sequencer
        is idle (``rtl/march_bist.sv``)
-     - the fail flags reach ``BIST_STATUS`` only when a test finishes,
-       and every test clears them in its own first phase before any
-       compare, so extra clears while idle come after the capture
-   * - test enable held high on the partial-product gate of hidden
+     - no answer
+     - missed: the fail flags reach ``BIST_STATUS`` only when a test
+       finishes, and every test clears them in its own first phase
+       before any compare, so extra clears while idle come after the
+       capture
+   * - 8
+     - test enable held high on the partial-product gate of hidden
        unit 4 (``rtl/clock_gate.sv``)
-     - the partial sum is loaded at edges 6 and 7 of a pixel and read
-       only at edges 7 and 8 of the same pixel, and the pipeline never
-       stalls, so a load at any other edge is never read
-   * - bit 0 of a band-3 partial product inverted (``rtl/calibration.sv``)
-     - the other partial products enter the sum shifted by at least four
-       bits, so the bit changes only bit 0 of the product, which is
-       dropped with bits 11:0
-   * - ``!rst_early_n`` inverted in the enable of the tile stream's
+     - no answer
+     - missed: the partial sum is loaded at edges 6 and 7 of a pixel and
+       read only at edges 7 and 8 of the same pixel, and the pipeline
+       never stalls, so a load at any other edge is never read
+   * - 23
+     - ``!rst_early_n`` inverted in the enable of the tile stream's
        control gate (``rtl/tile_out.sv``)
-     - with no response or record pending the control registers load
-       the values that they hold, except ``beat_is_resp``, which is read
-       only while ``tile_valid`` is high
+     - no answer
+     - missed: with no response or record pending the control registers
+       load the values that they hold, except ``beat_is_resp``, which is
+       read only while ``tile_valid`` is high
+   * - 108
+     - the tracking gate of ``linebuf_mask`` held open
+       (``rtl/sram_256x32.sv``)
+     - no answer
+     - missed: it holds the gate open (see below), and every bench run
+       still passes
 
-The control survivors are a coefficient macro's read enable raised on
-writes, the hold of the read-ahead that loses the first cycle of a
-memory test, and the tracking gate of a line buffer held open. The
-sign-off's proofs of all seven ran out of time within their limits of
-20 s and 17 s of CPU, which ``patience`` does not raise.
+The arguments in the last column are not proofs. For 4, 8, 23 and 108
+the check found no relation between the registers of the two designs,
+from any start and again from reset with the registers that reset
+leaves unset chosen freely. Each changes when a register loads or a
+gate opens, which leaves the two designs' states apart between edges at
+which no output depends on them. The sign-off's own proofs of all seven
+ran out of time within their limits of 20 s and 17 s of CPU, which
+``patience`` does not raise. The verdict lines of each proof are in
+``tools/logs/mutant_proofs.txt``.
 
-Four survivors cost power only. The held test enable, the tile
+Four of the misses cost power only. The held test enable, the tile
 stream's control enable and the tracking gate hold a gate open, and the
 extra ``clear_q`` holds the wrappers' fail-flag gates open after a
 memory test ends. The bench cannot see them. On a layout ``make
