@@ -39,11 +39,12 @@ cases:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Generated cases must equal the committed ones
+# Generated cases must equal the committed ones (the mutants' patches in
+# tests/cases/mutants are written by hand)
 cases-check:
 	rm -rf $(BUILD)/cases-check
 	$(PYTHON) model/make_cases.py --cases $(BUILD)/cases-check
-	diff -r -q $(BUILD)/cases-check tests/cases
+	diff -r -q --exclude=mutants $(BUILD)/cases-check tests/cases
 
 # Synthesis
 SYNTH_NETLIST := $(BUILD)/synth/stowe_csc.v
