@@ -247,9 +247,15 @@ def main():
             for cell, value in cells.items():
                 lines.append("# %s: %d instances, access %.3f mW, analysis' internal %.4f mW, in all"
                              % (cell, value["count"], value["access_mw"], value["internal_mw"]))
-            lines.append("[power]")
+            # The analysis takes no setting of zero, so a memory without
+            # accesses gets none and keeps its own figure
+            keys = ["macro_mw.%s = %.6f" % (cell, value["macro_mw"]) for cell, value in cells.items()
+                    if value["macro_mw"] > 0]
             for cell, value in cells.items():
-                lines.append("macro_mw.%s = %.6f" % (cell, value["macro_mw"]))
+                if value["macro_mw"] <= 0:
+                    lines.append("# %s: no setting, the analysis' own figure stands" % cell)
+            if keys:
+                lines += ["[power]"] + keys
             with open(path, "w") as handle:
                 handle.write("\n".join(lines) + "\n")
             print("macro_power: wrote %s" % path)
@@ -275,18 +281,19 @@ def main():
         else:
             print("PASS %s: the run's memory power %.4f mW holds the setting of %s" % (name, figure, path))
         for cell, value in cells.items():
-            if cell not in stated:
-                print("FAIL %s: %s has no setting in %s" % (name, cell, path))
+            if cell not in meta:
+                print("FAIL %s: %s is not counted in %s" % (name, cell, path))
                 failed = True
                 continue
-            given = stated[cell] * value["count"] + value["internal_mw"]
+            setting = stated.get(cell, 0.0)
+            given = setting * value["count"] + value["internal_mw"]
             access = value["access_mw"]
             bound = max(TOLERANCE * access, IDLE_MW * value["count"])
             verdict = "PASS" if abs(given - access) <= bound else "FAIL"
             failed |= verdict == "FAIL"
             print("%s %s: %s, %d instances: activity gives %.4f mW, the setting gives %.4f mW "
                   "(%.4f each and %.4f of the analysis' own), off by %.2f%%"
-                  % (verdict, name, cell, value["count"], access, given, stated[cell], value["internal_mw"],
+                  % (verdict, name, cell, value["count"], access, given, setting, value["internal_mw"],
                      100 * (given - access) / access if access else 0.0))
         for cell in stated:
             if cell not in cells:
