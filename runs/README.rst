@@ -280,3 +280,12 @@ area with macros as the layout reports it.
      - none
      - 0
      -
+   * - :doc:`30 <30_clock_slew>`
+     - b877a77, 7cce39f
+     - sign-off to LVS; timing of the mended ECO
+     - 0.129
+     - 0
+     - 0.088
+     - none
+     - 0
+     -
