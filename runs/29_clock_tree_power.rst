@@ -1,5 +1,5 @@
 Run 29: cell power recovered in the clock tree and the banks' write data
-=======================================================================
+========================================================================
 
 Run 28 found release 1.3's clock tree driving 3.1 registers a leaf and
 running 4.5 mW at the full clock rate. This run tried the tree's

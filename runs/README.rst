@@ -289,3 +289,21 @@ area with macros as the layout reports it.
      - none
      - 0
      -
+   * - :doc:`31 <31_signoff>`
+     - 2b4c74d
+     - GDS, whole sign-off and own checks of release 1.4
+     - 0.129
+     - 0
+     - 0.088
+     - none
+     - 0, 0
+     - 2,150,730
+   * - :doc:`32 <32_release>`
+     - 2b4c74d, 4f84857
+     - hand-off and release sign-off of release 1.4
+     - 0.129
+     - 0
+     - 0.088
+     - none
+     - 0, 0
+     - 2,150,730
