@@ -3,29 +3,30 @@ Stowe-CSC integration guide
 
 Stowe-CSC is delivered as one hard block, ``stowe_csc``, for the payload
 processor's die, which carries three of them. The block is flat, holds
-ten SRAMs and 50,094 placed cells (fill, decap and tap cells aside), and
+ten SRAMs and 47,827 placed cells (fill, decap and tap cells aside), and
 runs on one clock at 115 MHz. This guide gives what you need to place,
 supply, clock, time and test it in the chip. The ports and the
 behaviour behind them are described in the Stowe-CSC interface
 document.
 
-Every figure below comes from the layout of commit dcdd3c2 (run 26 in
+Every figure below comes from the layout of commit 2b4c74d (run 31 in
 the layout runs, ``make signoff`` from a clean checkout), built with
 ``make final`` and measured on it by ``make handoff`` and by the
 sign-off's checks, unless another source is named. The package was built
 from the same commit in a second clean checkout, whose layout came out
-identical, byte for byte in its DEF (run 27 in the layout runs). Its
+identical, byte for byte in its DEF (run 32 in the layout runs). Its
 manifest names that commit for every file.
 
-This is release 1.3. Each coefficient bank now registers the SRAM
-address, write data, test address and background once for its four
-macros instead of once per macro, which saves 498 flip-flops, and
-synthesis builds fan-out trees as timing needs them. The layout was
-built anew, so the pins, the clock figures, the power, the drop, the
-scan chains and the parasitics all differ from those of release 1.2.1.
-Release 1.3 supersedes release 1.2.1 (layout of commit 91a9a82, package
-of commit 9f45bae) and every earlier release. The manifest of each
-package names the layout that it was built from.
+This is release 1.4. Every power figure now includes the SRAMs' access
+energy, which the power analysis had mostly left out, so full load is
+38.3 mW and the memory test 43.4 mW, more than full load. The clock tree
+was rebuilt with half as many buffers, and each coefficient bank loads
+its write-data register only for a write, so the cells draw 29.5 mW at
+full load against 33.0 mW. The layout was built anew, so the pins, the
+clock figures, the power, the drop, the scan chains and the parasitics
+all differ from those of release 1.3. Release 1.4 supersedes release
+1.3 (layout and package of commit dcdd3c2) and every earlier release.
+The manifest of each package names the layout that it was built from.
 
 The hand-off package
 --------------------
@@ -98,9 +99,9 @@ the west or east edge, with its centre 0.36 um inside the edge (x = 0.36
 or 2137.08 um). No signal pin is on the north or south edge, because
 SRAM rows lie under them. The pins lie between y = 525 and 902 um, in
 the central band. ``reports/pins.txt`` lists every pin with its centre.
-Every signal pin stands at another height than in release 1.2.1, so a
-chip floorplan made for release 1.2.1 or an earlier release must take
-the table below.
+Most signal pins stand at another height than in release 1.3, so a chip
+floorplan made for release 1.3 or an earlier release must take the
+table below.
 
 .. list-table::
    :header-rows: 1
@@ -116,34 +117,34 @@ the table below.
      - 862.26, 863.52
    * - ``scan_en``
      - west
-     - 861.00
+     - 689.64
    * - ``rst_n``, ``test_mode``
      - west
-     - 727.44, 724.92
+     - 690.90, 694.68
    * - ``scan_clk``
      - west
-     - 721.14
+     - 698.46
    * - ``clk``
      - west
-     - 718.62
+     - 709.80
    * - ``scan_in[7:0]``
      - west
-     - 537.18 (bit 7) to 559.86 (bit 0)
+     - 544.74 (bit 7) to 562.38 (bit 0)
    * - ``cls_data[31:0]``
      - east
-     - 585.06 to 901.32
+     - 576.24 to 901.32
    * - ``cls_valid``, ``cls_ready``
      - east
-     - 799.26, 798.00
+     - 693.42, 695.94
    * - ``tile_data[63:0]``
      - east
-     - 784.14 to 882.42
+     - 774.06 to 882.42
    * - ``scan_out[7:0]``
      - east
-     - 747.60 to 824.46
+     - 839.58 to 859.74
    * - ``tile_valid``, ``tile_ready``
      - east
-     - 787.92, 789.18
+     - 679.56, 680.82
 
 The pins of one group are not always in bit order, and the groups
 interleave where their ranges overlap. Take each pin's place from
@@ -169,7 +170,7 @@ pin. ``pix_data[63:54]`` are reserved and join nothing inside, so their
 pins carry no gate area. Inside the block, the routed database passes
 the router's antenna check (sign-off), and the GDS passes ``make
 check-antenna``, which runs the kit's antenna deck with each diffusion
-counted only from the layer that joins it (run 26).
+counted only from the layer that joins it (run 31).
 
 Supply
 ------
@@ -211,9 +212,10 @@ TopMetal2 straps dropped straight onto a pair break the rule. Narrow
 both straps to 5 um or less where they run side by side, or part them
 by 5 um within 50 um of the taps.
 
-The static drop at 1.25 times full-load power, with the block fed at
-its taps from ideal supplies, is given below. The specification allows
-2% per rail, and the drop of your own grid adds to it.
+The static drop at 1.25 times full-load power, the SRAMs' access energy
+included, with the block fed at its taps from ideal supplies, is given
+below. The specification allows 2% per rail, and the drop of your own
+grid adds to it.
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +225,13 @@ its taps from ideal supplies, is given below. The specification allows
      - of 1.2 V
      - where (um)
    * - ``VDD``
-     - 9.38 mV
-     - 0.78%
-     - (1803.8, 109.6), east strip, 110 um above the south edge
+     - 7.48 mV
+     - 0.62%
+     - (2119.4, 328.9), east strip, 18 um inside the east edge
    * - ``VSS``
-     - 9.40 mV
-     - 0.78%
-     - (2113.8, 317.9), east strip, 24 um inside the east edge
+     - 7.98 mV
+     - 0.67%
+     - (2099.3, 340.2), east strip, 38 um inside the east edge
 
 ``reports/ir_VDD.png`` and ``reports/ir_VSS.png`` map the drop of each
 rail at that power.
@@ -238,9 +240,9 @@ Clocks
 ------
 
 ``clk`` runs at 115 MHz (8.695 ns) and enters on the west edge at
-y = 718.62 um. Inside the edge it reaches the clock mux and the five
+y = 709.80 um. Inside the edge it reaches the clock mux and the five
 root gates, which are placed fixed in a column beside the pin, and the
-tree is built below them. ``scan_clk`` enters 2.52 um above ``clk``,
+tree is built below them. ``scan_clk`` enters 11.34 um below ``clk``,
 reaches the same mux and is used only with ``test_mode`` high, at up to
 20 MHz (50 ns). Route both pins as clocks from your own tree.
 
@@ -261,47 +263,47 @@ registers.
      - SRAMs (ns)
    * - func (``clk``)
      - slow
-     - 2.382 to 2.898
-     - 0.515
-     - 2.513
-     - 1.485 to 1.523
+     - 1.938 to 2.522
+     - 0.584
+     - 2.154
+     - 1.351 to 1.674
    * - func (``clk``)
      - typ
-     - 1.541 to 1.940
-     - 0.399
-     - 1.615
-     - 0.967 to 0.991
+     - 1.226 to 1.632
+     - 0.406
+     - 1.382
+     - 0.878 to 1.117
    * - func (``clk``)
      - fast
-     - 1.023 to 1.368
-     - 0.345
-     - 1.098
-     - 0.659 to 0.678
+     - 0.808 to 1.116
+     - 0.307
+     - 0.934
+     - 0.602 to 0.788
    * - shift (``scan_clk``)
      - slow
-     - 2.293 to 2.809
-     - 0.515
-     - 2.424
-     - 1.396 to 1.434
+     - 1.851 to 2.435
+     - 0.584
+     - 2.067
+     - 1.265 to 1.587
    * - shift (``scan_clk``)
      - typ
-     - 1.481 to 1.879
-     - 0.399
-     - 1.554
-     - 0.906 to 0.931
+     - 1.168 to 1.574
+     - 0.406
+     - 1.325
+     - 0.820 to 1.059
    * - shift (``scan_clk``)
      - fast
-     - 0.982 to 1.328
-     - 0.345
-     - 1.057
-     - 0.618 to 0.637
+     - 0.769 to 1.077
+     - 0.307
+     - 0.895
+     - 0.563 to 0.749
 
 These figures come from the view sessions, which leave the driver of
 the clock pin to the chip. The sign-off times the block on its own
 extraction and with the SDC's ``sg13g2_buf_4`` on every input, the
-clock pins included, and finds mean arrivals of ``clk`` of 2.558,
-1.643 and 1.114 ns at the three corners, 16 to 45 ps later. Its port
-registers are clocked within 0.068 ns of that mean at the slow corner,
+clock pins included, and finds mean arrivals of ``clk`` of 2.192,
+1.407 and 0.949 ns at the three corners, 15 to 38 ps later. Its port
+registers are clocked within 0.160 ns of that mean at the slow corner,
 against 0.5 ns allowed.
 
 Port budgets
@@ -365,28 +367,28 @@ the shortest at ``pix_valid``. The shift views agree within 0.1 ps.
      - shortest, block (ns)
      - shortest, model (ns)
    * - slow
-     - 1.042
-     - 1.044
-     - 0.571
-     - 0.571
+     - 0.966
+     - 0.970
+     - 0.540
+     - 0.540
    * - typ
-     - 0.645
-     - 0.648
-     - 0.352
-     - 0.352
+     - 0.602
+     - 0.604
+     - 0.337
+     - 0.337
    * - fast
-     - 0.419
-     - 0.421
-     - 0.233
-     - 0.232
+     - 0.389
+     - 0.391
+     - 0.228
+     - 0.228
 
 Your source of ``pix_valid`` and ``pix_data`` and your receiver of
 ``pix_ready`` therefore share one cycle with this path. Keep each side
 within its budget of 3.5 ns. Your source must drive its pins within
 3.5 ns of the reference edge, and your receiver may take at most 3.5 ns
 from ``pix_ready`` to its register, setup included. With both budgets
-used in full, the sign-off meets the path with 0.389 ns to spare in
-func at the slow corner.
+used in full, the sign-off meets the path, and no path of the block
+has less than 0.129 ns to spare in func at the slow corner.
 
 Outputs are loaded with 20 fF, and inputs are driven by an
 ``sg13g2_buf_4`` in the block's own timing. The timing models leave the
@@ -455,8 +457,11 @@ every coefficient word at zero, so reload the coefficients before
 imaging.
 
 Every SRAM is accessed every other cycle during the test, which is the
-heaviest macro load of the block. The test still draws less than full
-load, because the pipeline stands still.
+heaviest load of the block. The test draws more than full load: its
+memories take four times their full-load power, while the cells, with
+the pipeline standing still, take a quarter of theirs. Budget the
+chip's supply for 43.4 mW while the test runs, and for 38.3 mW at
+full load.
 
 .. list-table::
    :header-rows: 1
@@ -465,31 +470,42 @@ load, because the pipeline stands still.
      - memory test
      - full load
    * - total power (mW)
-     - 21.37
-     - 33.19
+     - 43.44
+     - 38.27
    * - SRAMs (mW)
-     - 12.15
-     - 0.21
+     - 35.77
+     - 8.80
+   * - cells (mW)
+     - 7.67
+     - 29.47
    * - worst drop, ``VDD`` (mV)
-     - 2.56, 0.34 of full load's
-     - 7.50
+     - 2.36, 0.39 of full load's
+     - 5.98
    * - worst drop, ``VSS`` (mV)
-     - 2.45, 0.33 of full load's
-     - 7.52
+     - 2.30, 0.36 of full load's
+     - 6.39
 
-The test's worst drop on ``VDD`` lies where full load's does, and on
-``VSS`` beside the clock entry on the west edge, near y = 711 um and far
-from the taps. Its power comes from the first March C- pass of the bist
-run (25,800 to 110,900 ns), at the typical corner. The SRAMs then draw
-59 times their full-load power, but the cells draw 28% of theirs, so the
-test's total stays at 64% of full load.
+The test's worst drop lies beside the clock entry on the west edge,
+near y = 714 um, and full load's on the east edge near y = 330 um. The
+SRAMs draw their current at their supply bars, which the Metal5 straps
+over them join to the TopMetal1 straps close by, so the test drops far
+less than full load although it draws more. Its power comes from the
+first March C- pass of the bist run (25,800 to 110,900 ns), at the
+typical corner.
 
 Power modes
 -----------
 
 Power is measured by the sign-off's power analysis on the final
 netlist with its extracted parasitics, at the typical corner, from the
-activity of each testbench run's steady traffic.
+activity of each testbench run's steady traffic. The analysis weighs
+each SRAM's read and write energy by the product of its enables' duties,
+which gives an SRAM read on one cycle in eight about an eighth of its
+power, so each run adds the access energy of the reads and writes that
+its activity holds, priced with the Liberty's energies (68.9 pJ a read
+and 80.0 pJ a write of a coefficient SRAM, 26.0 and 33.4 pJ of a line
+buffer). The SRAMs' column holds it. The idle and window limits apply
+to cell power, with the SRAMs left out.
 
 .. list-table::
    :header-rows: 1
@@ -501,34 +517,34 @@ activity of each testbench run's steady traffic.
      - clock network (mW)
      - cells against full load
    * - full load (``workload``)
-     - 33.19
-     - 32.98
-     - 0.21
-     - 10.81
+     - 38.27
+     - 29.47
+     - 8.80
+     - 6.95
      -
    * - idle
-     - 1.67
-     - 1.66
+     - 1.245
+     - 1.242
      - 0.003
-     - 1.50
-     - 5.0% (at most 15%)
+     - 1.085
+     - 4.2% (at most 15%)
    * - 512-pixel window
-     - 9.91
-     - 9.88
-     - 0.03
-     - 3.92
-     - 29.9% (at most 45%)
+     - 10.92
+     - 8.65
+     - 2.27
+     - 2.61
+     - 29.4% (at most 45%)
    * - memory test
-     - 21.37
-     - 9.21
-     - 12.15
-     - 4.84
+     - 43.44
+     - 7.67
+     - 35.77
+     - 3.09
      -
 
 In idle every root gate is closed, and the clock network up to them is
 most of what remains. In the window run none of the 10 memory-test
-gates, the 5 coefficient staging gates and the 102 configuration gates
-opens (``make gate-activity``).
+gates, the 7 coefficient staging and write-data gates and the 102
+configuration gates opens (``make gate-activity``).
 
 How the views are built and checked
 -----------------------------------
@@ -560,8 +576,8 @@ How the views are built and checked
        to ``pix_ready`` on a line of its own, timed on the flat block
        and again on the model in a top that holds only the abstract and
        the model, with the same SDC and the same parasitics. They must
-       agree within 10 ps, and agreed within 6.3 ps (the path within
-       2.7 ps).
+       agree within 10 ps, and agreed within 6.7 ps (the path within
+       3.4 ps).
    * - netlist
      - the final layout
      - eight chains traced from ``scan_out`` back to ``scan_in``, all
@@ -570,11 +586,11 @@ How the views are built and checked
      - the flow's last extraction, with the platform's rules and the
        kit's cut resistances, as the sign-off extracts, with each
        corner's scale folded into the values
-     - the sign-off's parasitics check finds every one of the 50,740
+     - the sign-off's parasitics check finds every one of the 48,473
        loaded nets annotated in its own extraction of the same layout
    * - constraints
      - the block's SDC of each mode, as the sign-off reads it
-     - the sign-off's sdc, constrained and exceptions checks (run 26)
+     - the sign-off's sdc, constrained and exceptions checks (run 31)
 
 The three parasitics files hold one extraction. The flow writes the
 slow and fast corners as the typical extraction with the corner's scale
@@ -583,23 +599,23 @@ extraction does. ``scripts/spef_units.py`` folds that scale into every
 capacitance and writes ``*C_UNIT 1 PF``, so any reader takes the files
 as they are. It checks that the total it writes is the scale times what
 it read, and reports the totals in ``reports/spef_CORNER.txt``. They are
-763.3 pF at the slow corner, 681.5 pF typical and 599.7 pF fast. The
-slow total is 2.3% more than the 746.2 pF of the sign-off's own
+757.5 pF at the slow corner, 676.4 pF typical and 595.2 pF fast. The
+slow total is 2.3% more than the 740.6 pF of the sign-off's own
 extraction, which uses another extraction engine.
 
 Open points
 -----------
 
-The whole sign-off of this layout (run 26) passes every check, DRC and
+The whole sign-off of this layout (run 31) passes every check, DRC and
 LVS with the kit's decks included, and every own check of the project,
-with a setup slack of 0.389 ns in func at the slow corner and a hold
-slack of 0.100 ns in func and shift at the fast corner. Its one open item is the
-cleaned-latency goal of ``test=classifier`` (99 cycles against 64),
-which that run's register beats between the pixels a code depends on
-cause (see the project's open items). The starting utilization of the
-frozen outline is 55.6%, which meets the 56% target.
+with a setup slack of 0.129 ns in func at the slow corner and a hold
+slack of 0.088 ns in func (0.100 ns in shift) at the fast corner. Its one open
+item is the cleaned-latency goal of ``test=classifier`` (99 cycles
+against 64), which that run's register beats between the pixels a code
+depends on cause (see the project's open items). The starting
+utilization of the frozen outline is 54.7%, which meets the 56% target.
 
 Release 1.0 holds fault R2 of the design review, in which the second
 pixel of a line that follows a COEF_COMMIT and classifier writes waits
 four cycles longer than the interface document allows. Releases 1.1,
-1.2, 1.2.1 and 1.3 are free of it, because commit 02950b7 fixes it.
+1.2, 1.2.1, 1.3 and 1.4 are free of it, because commit 02950b7 fixes it.

@@ -471,13 +471,22 @@ The clock mux and the five root gates are placed fixed beside the
 repair may change them. The tree is built below them. To balance the
 branches, the tree builder hangs the root gates of the shorter branches
 deeper in the tree of ``clk_core``, whose buffers run in every cycle
-anyway for the ingress and the configuration gates. On the layout of
-release 1.2 (run 18, ``make report-clock``) the mux drives 156 clock
-pins, the five root gates among them, through 74 buffers, and only one
-of those, a
-``sg13g2_buf_8`` in front of the output unit's root gate, serves a root
-gate alone and so runs while that branch is gated; the idle power
-figure includes it.
+anyway for the ingress and the configuration gates.
+
+The registers behind one gate stand far apart, because each unit's
+stages follow its data across the die, so the tree's leaf clusters
+hold up to eight registers of one gate (the Liberty's fanout limit)
+within 300 um, and its leaves aim at a slew of 160 ps at the slow
+corner. Clusters of 60 um held three registers a leaf on average and
+needed twice the buffers (runs 28 and 29). A cluster can hold registers
+on both sides of a macro row, whose routed leaf then runs round the row,
+so the functional ECO bounds every register's clock-pin slew at 0.19 ns
+at the slow corner, about 135 ps at the typical one against the
+sign-off's 150 ps, and buffers the registers of a leaf that misses by
+far (run 30). On the layout of release 1.4 (run 31, ``make
+report-clock``) the mux drives 156 clock pins, the five root gates
+among them, through 57 buffers, none of which serves a root gate
+alone.
 
 Each root enable is one flip-flop on ``clk_core`` whose output goes
 straight to its gate. It is set from registered state, one cycle
@@ -604,10 +613,15 @@ Synthesis of the current RTL at six hidden units gives:
      - 7,749
      - 672,897
      - 99.64%
-   * - with shared bank registers (current)
+   * - with shared bank registers
      - 39,070
      - 7,253
      - 657,057
+     - 99.59%
+   * - with the banks' write-data gate (current)
+     - 37,183
+     - 7,253
+     - 644,283
      - 99.59%
 
 Of the 377 new flip-flops, 316 are the write line (five stages of 41
@@ -628,7 +642,11 @@ builds fan-out trees as timing needs them, because layout keeps the
 netlist's buffers. The netlist then has more cells but less area: the
 trees are built of small inverters in place of buffers. Run 24 in
 ``runs/`` breaks the area down by unit and by class, and run 26 gives
-the result.
+the result. The write-data gate of each bank (release 1.4) adds two
+clock gates and changes no flip-flop, but synthesis drew the netlist
+anew and came out 1,887 cells and 12,774 um2 smaller, mostly in
+buffers and inverters; it is slower after the clock tree, where the
+flow resizes about 3,200 cells to hold setup (run 29).
 
 Outline
 ~~~~~~~
@@ -648,10 +666,11 @@ utilization that results. The beat register, the write line and
 synthesis of the changed units took the netlist of release 1.2.1 to
 785,626 um2 of cells at scan size, a starting utilization of 57.3%
 (see finding W6 of the design review). The shared bank registers and
-the fan-out trees of release 1.3 bring the current netlist back to
-762,529 um2 in the 1,371,463 um2 of free area, a starting utilization
-of 55.6% against the 56% of the rule (run 26). It places at 59.0% and
-routes with no overflow. ``make check-floorplan`` fails on a starting
+the fan-out trees of release 1.3 brought the netlist back to 762,529
+um2 in the 1,371,463 um2 of free area (55.6%, run 26). The netlist of
+release 1.4 holds 749,755 um2, a starting utilization of 54.7% against
+the 56% of the rule (run 31). It places at 58.2% and routes with no
+overflow. ``make check-floorplan`` fails on a starting
 utilization over 56% unless the pending file lists it.
 
 The placement of the release layout is shown below, each cell coloured
@@ -732,10 +751,14 @@ buffers are not rotated, so their supply bars run upright like those
 of the coefficient macros and the same straps reach them.
 
 The specification allows 2% per rail at 1.25 times full-load power,
-which the sign-off holds as 1.6% at full load. The release layout drops
-6.9 mV on VDD and 7.3 mV on VSS at 33.3 mW, 0.58% and 0.61% of 1.2 V,
-or 0.72% and 0.76% at 1.25 times full load, so the grid leaves a wide margin and the
-Metal5 straps over the macros need not be denser.
+which the sign-off holds as 1.6% at full load. Full load includes the
+SRAMs' access energy (see Power modes). The layout of release 1.4
+(run 31) drops 6.0 mV on VDD and 6.4 mV on VSS at 38.3 mW, 0.50% and
+0.53% of 1.2 V, or 0.62% and 0.67% at 1.25 times full load, so the grid
+leaves a wide margin and the Metal5 straps over the macros need not be
+denser. The memory test draws 43.4 mW, mostly in the SRAMs, whose
+supply bars the Metal5 straps join to the TopMetal1 straps close by,
+and drops 2.4 mV, 0.20% of 1.2 V.
 
 Power modes
 ~~~~~~~~~~~
@@ -745,7 +768,20 @@ ingress, the ungated flags and leakage remain. In the 512-pixel window
 the pipeline works a quarter of the time and its gates close between
 pixels. Both are measured against full load from the activity of their
 testbench runs on the final netlist, with the sign-off's power analysis
-and ``make power-ratios``.
+and ``make power-ratios``. The limits of 15% and 45% apply to cell
+power, with the SRAMs left out.
+
+The power analysis weighs an SRAM's read and write energy by the
+product of its enables' duties over a run, which gives a coefficient
+SRAM read on one cycle in eight about an eighth of its access power.
+Each power run therefore adds the access energy of the reads and writes
+in its activity, priced with the Liberty's energies at the typical
+corner (``make macro-power``). At full load the eight coefficient SRAMs
+are each read 14.4 million times a second (0.99 mW each) and the two
+line buffers read and written 7.2 million times each (0.43 mW each),
+8.80 mW in all beside 29.47 mW of cells (release 1.4, run 31). The
+memory test accesses every SRAM on every other cycle and draws 35.8 mW
+in the SRAMs, so it is the block's heaviest load.
 
 RTL freeze
 ----------
