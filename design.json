@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/reset_sync.sv",
+    "rtl/metal_revision.sv",
     "rtl/clock_ctrl.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x32.sv",

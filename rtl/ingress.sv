@@ -46,6 +46,7 @@ module ingress #(
   input  logic [4:0]  unf_space,
   input  logic [4:0]  morph_space,
   input  logic        back_idle,
+  input  logic [7:0]  metal_revision,
   input  logic        bist_busy,
   output logic        front_idle,
   output logic        busy,
@@ -663,7 +664,7 @@ module ingress #(
     own_rdata = '0;
     own_rhit = 1'b1;
     case (cfg_addr)
-      ADDR_ID:           own_rdata = ID_VALUE;
+      ADDR_ID:           own_rdata = {ID_VALUE[31:16], metal_revision, ID_VALUE[7:0]};
       ADDR_CONTROL:      own_rdata = '0;
       ADDR_STATUS:       own_rdata = {30'd0, line_open, strip_open};
       ADDR_WIN_START:    own_rdata = {21'd0, win_start_field, 3'b000};

@@ -84,6 +84,7 @@ module stowe_csc #(
   logic [4:0]  unf_space;
   logic [4:0]  morph_space;
   logic        back_idle;
+  logic [7:0]  metal_revision;
   logic        front_idle;
   logic        system_idle;
 
@@ -140,6 +141,13 @@ module stowe_csc #(
     .gate_test_en (gate_test_en)
   );
 
+  // Metal revision, read in ID
+  metal_revision #(
+    .REVISION (8'h00)
+  ) u_revision (
+    .revision (metal_revision)
+  );
+
   // Ingress, coefficient banks and calibration
   front_end #(
     .HIDDEN_UNITS (HIDDEN_UNITS)
@@ -171,6 +179,7 @@ module stowe_csc #(
     .unf_space    (unf_space),
     .morph_space  (morph_space),
     .back_idle    (back_idle),
+    .metal_revision (metal_revision),
     .bist_busy    (bist_busy),
     .front_idle   (front_idle),
     .wake_cal     (front_wake_cal),
