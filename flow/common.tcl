@@ -280,12 +280,17 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Clock pins of the flip-flops, without clock gates and macros
+# Clock pins of the flip-flops, without clock gates, macros and the
+# spare flip-flops, whose clock pins are tied low
 proc flop_clock_pins {} {
   set flops {}
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell is_clock_gate] || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
       continue
     }
     lappend flops $pin

@@ -24,6 +24,11 @@ foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
 
+# Add the spare groups and pair the metal revision cells
+source [file join [file dirname [info script]] spare_cells.tcl]
+place_spare_cells
+pair_revision_cells
+
 # Put the root enables and the other clock control cells at the clock entry
 # The mux and the root gates stand fixed there since the floorplan. The
 # placer spreads the rest toward their far loads; each root gate's enable

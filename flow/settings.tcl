@@ -63,6 +63,21 @@ set ::placement_seed 1
 set ::port_net_slew 0.3
 set ::port_net_buffer sg13g2_buf_4
 
+# Spare cells
+# One group stands at each pitch of every free column and channel, so
+# that a logic cell is never more than about half a pitch in each
+# direction from a group (Stowe-CSC specification, section Spare cells).
+# Outputs stay open and inputs are tied low, eight to a tie cell, the
+# Liberty's fanout limit.
+set ::spare_pitch_um 200.0
+set ::spare_gates {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_2 sg13g2_antennanp}
+set ::spare_flop sg13g2_sdfrbpq_1
+set ::spare_tie_high sg13g2_tiehi
+set ::spare_tie_low sg13g2_tielo
+set ::spare_tie_fanout 8
+set ::revision_pattern {^u_revision\W.*u_low$}
+
 # Clock tree
 # The registers behind one gate lie far apart (the median gate's span
 # 80 by 100 um, the largest the whole west strip), so a leaf cluster

@@ -211,6 +211,12 @@ def main():
         for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", open(args.start_def).read().split("END COMPONENTS")[0].split("COMPONENTS")[1], re.M):
             if master in sizes and master not in (BIG, SMALL):
                 start_area += sizes[master][0] * sizes[master][1]
+        # Count the spare groups, which are added after the first placement
+        spare_area = 0.0
+        for name, (master, x, y, orient) in design.components.items():
+            if name.startswith("spare_") and master in sizes:
+                spare_area += sizes[master][0] * sizes[master][1]
+        start_area += spare_area
         # The outline is frozen, so the starting utilization follows the
         # netlist. Over the requirement it fails unless the pending file
         # lists it, with its figure, under the key below; a row that is no
@@ -218,8 +224,8 @@ def main():
         target = float(settings["util_target"])
         ceiling = float(settings["place_density"])
         start = start_area / free
-        print("     starting utilization %.1f%% (%.0f um2 of cells with scan in %.0f um2 free), requirement %.0f%%"
-              % (100 * start, start_area, free, 100 * target))
+        print("     starting utilization %.1f%% (%.0f um2 of cells with scan and %.0f um2 of spare cells in %.0f um2 free), requirement %.0f%%"
+              % (100 * start, start_area, spare_area, free, 100 * target))
         listed = pending_row(args.pending, PENDING_KEY)
         over = start > target + 0.0005
         if over and listed:
@@ -264,7 +270,12 @@ def main():
         for inst, pin in connections:
             if pin == "Q":
                 driven[inst.replace("\\", "")] = net
-    flops = {name.replace("\\", "") for name, (master, *_) in design.components.items() if master.startswith("sg13g2_sdfrbpq")}
+    flops = {name.replace("\\", "") for name, (master, *_) in design.components.items()
+             if master.startswith("sg13g2_sdfrbpq") and not name.startswith("spare_")}
+    # Spare flip-flops stay out of the chains, with their clock pins tied low
+    spares = [name for name, (master, *_) in design.components.items()
+              if master.startswith("sg13g2_sdfrbpq") and name.startswith("spare_")]
+    print("     %d spare flip-flops out of the chains" % len(spares))
     others = [name for name, (master, *_) in design.components.items()
               if re.match(r"sg13g2_(dfrbp|sdfrbp_|dllr|dlhr|dlhq)", master)]
     check(not others, "every flip-flop is a scan flip-flop (%d are not)" % len(others))

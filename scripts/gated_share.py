@@ -322,6 +322,7 @@ def main():
     gates = Counter()
     ungated = {}
     flops = 0
+    tied = 0
     macros = gated_macros = 0
     for instance, master in sorted(netlist.instances.items()):
         cell = cells[master]
@@ -333,6 +334,11 @@ def main():
             if cell.is_macro:
                 macros += 1
                 gated_macros += gate is not None
+                continue
+            # Leave out spare flip-flops, whose clock pins are tied low
+            driver = drivers.get(netlist.net(net))
+            if driver and netlist.instances[driver[0]].startswith("sg13g2_tie"):
+                tied += 1
                 continue
             flops += 1
             if gate:
@@ -349,7 +355,7 @@ def main():
     share = 100.0 * gated / flops
     counts = sorted(gates.values())
     all_gates = sum(1 for master in netlist.instances.values() if master == GATE_CELL)
-    print("gated_share: flip-flops %d" % flops)
+    print("gated_share: flip-flops %d, and %d with a tied clock pin left out" % (flops, tied))
     print("gated_share: gated %d, below %d of the %d gates (%d to %d flip-flops each)"
           % (gated, len(gates), all_gates, counts[0], counts[-1]))
     print("gated_share: ungated %d" % len(ungated))
