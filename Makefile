@@ -20,6 +20,7 @@ include tb/sim.mk
 include scripts/checks.mk
 include scripts/activity.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 # Content stamps: a stage reruns when an input's content changes, not its date
 stamp = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
@@ -67,7 +68,7 @@ $(FLOW)/2_scan.odb: $(FLOW)/1_floorplan.odb $(FLOW_COMMON) $(call stamp,flow/sca
 $(FLOW)/3_grid.odb: $(FLOW)/2_scan.odb $(FLOW_COMMON) $(call stamp,flow/power_grid.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/power_grid.tcl 2>&1 | tee $(FLOW)/3_grid.log
 
-$(FLOW)/4_place.odb: $(FLOW)/3_grid.odb $(FLOW_COMMON) $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/port_anchor.tcl flow/report_regions.tcl)
+$(FLOW)/4_place.odb: $(FLOW)/3_grid.odb $(FLOW_COMMON) $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/port_anchor.tcl flow/spare_cells.tcl flow/report_regions.tcl)
 	$(FLOW_ENV) $(ROUTER) flow/place.tcl 2>&1 | tee $(FLOW)/4_place.log
 
 $(FLOW)/5_cts.odb: $(FLOW)/4_place.odb $(FLOW_COMMON) $(call stamp,flow/cts.tcl)
@@ -95,8 +96,11 @@ cts: $(FLOW)/5_cts.odb
 route: $(FLOW)/6_route.odb
 
 # Floorplan and scan targets of the placed design
-check-floorplan: $(FLOW)/4_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/4_place.def --start-def $(FLOW)/2_scan.def --settings flow/settings.tcl \
+FLOORPLAN_PREREQ ?= $(FLOW)/4_place.odb
+FLOORPLAN_DEF ?= $(FLOW)/4_place.def
+START_DEF ?= $(FLOW)/2_scan.def
+check-floorplan: $(FLOORPLAN_PREREQ)
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_DEF) --start-def $(START_DEF) --settings flow/settings.tcl \
 		--pending signoff/pending
 
 # The floorplan check must fail on a damaged layout
@@ -133,6 +137,7 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) cases-check
 	$(MAKE) function
+	$(MAKE) eco-bench
 	$(MAKE) THREADS=8 place
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails

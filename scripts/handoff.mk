@@ -1,6 +1,6 @@
 # Hand-off package, views and the whole sign-off
 
-.PHONY: handoff views signoff signoff-summary-fails power-runs power-breakdown macro-power macro-power-settings macro-power-fails power-ratios power-ratios-fails check-lef check-lef-fails \
+.PHONY: handoff views signoff signoff-checks signoff-summary-fails power-runs power-breakdown macro-power macro-power-settings macro-power-fails power-ratios power-ratios-fails check-lef check-lef-fails \
 	check-gds check-gds-fails spef-units-fails compare-views-fails manifest-fails picture placement-picture check-clock-entry check-clock-entry-fails
 
 # Refuse a layout folder apart from the build folder
@@ -179,7 +179,7 @@ compare-views-fails: $(HANDOFF)/reports/views.txt
 $(call POWER_REPORTS,$(HANDOFF_RUNS)): $(BUILD)/signoff-power-%/report.json: $(HANDOFF_FLOW)/final.def signoff/power/%.toml \
   $(if $(POWER_FORCE),FORCE)
 	$(signoff_reads_build)
-	signoff run signoff/stowe_csc.toml -D power_run=$* -j $(SIGNOFF_JOBS) --only power$(if $(filter $*,$(IR_RUNS)),$(comma)ir) \
+	signoff run $(SIGNOFF_CONFIG) -D power_run=$* -j $(SIGNOFF_JOBS) --only power$(if $(filter $*,$(IR_RUNS)),$(comma)ir) \
 	  --out $(BUILD)/signoff-power-$* 2>&1 | tee $(BUILD)/signoff-power-$*.log
 	test -s $@
 
@@ -244,7 +244,7 @@ $(HANDOFF)/reports/power.txt: $(call POWER_REPORTS,$(HANDOFF_RUNS)) scripts/powe
 	$(call record,$@,$(HANDOFF_COMMIT),scripts/power_ratios.py on signoff run -D power_run=NAME --only power)
 	@for run in $(HANDOFF_RUNS); do \
 	  cp $(BUILD)/signoff-power-$$run/report.json $(HANDOFF)/reports/power_$$run.json; \
-	  printf '%s\t%s\n' '$(HANDOFF_COMMIT)' "signoff run signoff/stowe_csc.toml -D power_run=$$run --only power$$(case " $(IR_RUNS) " in *" $$run "*) echo ,ir;; esac)" \
+	  printf '%s\t%s\n' '$(HANDOFF_COMMIT)' "signoff run $(SIGNOFF_CONFIG) -D power_run=$$run --only power$$(case " $(IR_RUNS) " in *" $$run "*) echo ,ir;; esac)" \
 	    > $(HANDOFF_WORK)/built/reports__power_$$run.json; \
 	done
 
@@ -306,9 +306,10 @@ doc/placement.png: $(PICTURE_FLOW)/final.def scripts/placement_picture.py
 # log before the stage is saved
 CLOCK_ENTRY_STAGES := 1_floorplan 2_scan 3_grid 4_place 5_cts 6_route 7_eco_func 8_eco_shift final
 CLOCK_ENTRY_LOGS ?= $(FLOW)
+CLOCK_ENTRY_FINAL_LOG ?= 7_finish
 check-clock-entry:
 	@status=0; for stage in $(CLOCK_ENTRY_STAGES); do \
-	  log=$(CLOCK_ENTRY_LOGS)/$$(test $$stage = final && echo 7_finish || echo $$stage).log; \
+	  log=$(CLOCK_ENTRY_LOGS)/$$(test $$stage = final && echo $(CLOCK_ENTRY_FINAL_LOG) || echo $$stage).log; \
 	  line=$$(grep -m 1 "^clock entry: $$stage keeps " $$log 2>/dev/null || true); \
 	  if test -n "$$line"; then echo "ok   $$line"; else echo "FAIL $$stage: no pass line of the clock-entry check in $$log"; status=1; fi; \
 	done; \
@@ -329,6 +330,7 @@ check-clock-entry-fails:
 # made again first, so that the power ratios and the gate activity read runs
 # of this layout and testbench. Every check gets this layout and this
 # sign-off folder by name.
+SIGNOFF_CONFIG ?= signoff/stowe_csc.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
 SIGNOFF_ARGS ?=
@@ -338,11 +340,25 @@ SIGNOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_FLOW=$(FLOW) NETLIST=$(FLOW)
 	IR_DIR=$(SIGNOFF_OUT)/ir IR_DEF=$(FLOW)/final.def DEF=$(FLOW)/final.def NETSIM_DIR=$(BUILD)/netsim CLOCK_STAGE=final \
 	ACTIVITY_IDLE=$(BUILD)/signoff-power-idle ACTIVITY_WINDOW=$(BUILD)/signoff-power-window ACTIVITY_LAYOUT=$(FLOW)/final.def \
 	PORT_SIGNOFF=$(SIGNOFF_OUT) PORT_DEF=$(FLOW)/final.def CLOCK_ENTRY_LOGS=$(FLOW)
+# The change in metal alone starts from the routed layout, so its build and
+# sign-off run beside the sign-off of the layout itself.
 signoff: $(FLOW)/final.gds
+	@echo "signoff: release 1.5 and the change in metal alone side by side, logs in $(BUILD)/signoff-base.log and $(BUILD)/signoff-eco.log"
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks > $(BUILD)/signoff-base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > $(BUILD)/signoff-eco.log 2>&1 || status=1; \
+	wait $$base || true; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff-base.log $(BUILD)/signoff-eco.log || true; \
+	echo "signoff: release 1.5"; $(PYTHON) scripts/signoff_summary.py --logs $(SIGNOFF_LOGS) --targets $(SIGNOFF_SCRIPTS) || status=1; \
+	echo "signoff: release 1.5.1, the change in metal alone"; \
+	$(PYTHON) scripts/signoff_summary.py --logs $(ECO_TREE)/build/signoff-logs --targets $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
+
+signoff-checks:
 	$(signoff_reads_build)
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: the sign-off command on $(SIGNOFF_JOBS) cores, log in $(SIGNOFF_LOGS)/signoff.log"
-	@status=0; signoff run signoff/stowe_csc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log \
 	  || status=$$?; echo $$status > $(SIGNOFF_LOGS)/signoff.status
 	@for target in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: make $$target, log in $(SIGNOFF_LOGS)/$$target.log"; \
