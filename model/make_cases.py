@@ -730,6 +730,31 @@ def bist(hidden_units):
     run.load(range(64))
     run.strip(2, 64)
     run.read(stowe.ECC_DOUBLE)
+
+    # Present pixels on every cycle around a start, the test and its end
+    run.line(64, sos=True)
+    run.line(64, eos=True)
+    run.write(stowe.BIST_CTRL, 1)
+    run.strip(2, 64)
+    run.read(stowe.BIST_STATUS)
+
+    # Start it behind classifier writes and behind a read-back, each with a
+    # pixel at once behind the start
+    nd_tests = [(stowe.ND_TEST + k, run.model.values[stowe.ND_TEST + k]) for k in range(stowe.ND_TESTS)]
+    leads = [lambda: run.configure(nd_tests),
+             lambda: run.write(stowe.COEF_READ_ADDR, 1 << 12 | 9)]
+    for lead in leads:
+        lead()
+        run.write(stowe.BIST_CTRL, 1)
+        run.line(64, sos=True, eos=True)
+    run.read(stowe.BIST_STATUS)
+
+    # Refuse a start in mid-line and between lines, with the next pixel at once behind it
+    run.line(64, sos=True, reads={31: [lambda: run.write(stowe.BIST_CTRL, 1)]})
+    run.write(stowe.BIST_CTRL, 1)
+    run.line(64, eos=True)
+    run.read(stowe.BIST_STATUS)
+    run.read(stowe.ECC_DOUBLE)
     return run
 
 

@@ -137,6 +137,64 @@ module stowe_sram_core #(
     return word;
   endfunction
 
+  // Check the pin rules
+  // The kit allows no access in the cycle before or after a change of
+  // A_BIST_EN. The macro clock is gated, so the cycle is taken from the
+  // bench's period_ns. Pins are judged only once the first reset has had
+  // time to act, because gate-level runs start from random flip-flops.
+  localparam int SETTLE_CYCLES = 8;
+
+  real     period_ns;
+  realtime judge_from_ns;
+  realtime access_ns;
+  realtime select_ns;
+  logic    select_seen;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
+    judge_from_ns = SETTLE_CYCLES * period_ns;
+    access_ns = -1.0e9;
+    select_ns = -1.0e9;
+    select_seen = 1'bx;
+  end
+
+  task automatic pin_error(input string rule);
+    $display("FAIL at %0.3f ns: %s: %s", $realtime, path, rule);
+    $error("%s: %s", path, rule);
+  endtask
+
+  always @(posedge clock) begin
+    if ($realtime >= judge_from_ns) begin
+      if (wen === 1'b1 && ren === 1'b1)
+        pin_error($sformatf("read and write enables high together (A_BIST_EN %b)", A_BIST_EN));
+      if (A_BIST_EN === 1'b1 && (A_MEN === 1'b1 || A_WEN === 1'b1 || A_REN === 1'b1))
+        pin_error($sformatf("functional enable with the test port selected (A_MEN %b, A_WEN %b, A_REN %b)",
+                            A_MEN, A_WEN, A_REN));
+      if (A_BIST_EN === 1'b0 && (A_BIST_MEN === 1'b1 || A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1))
+        pin_error($sformatf("test enable with the function port selected (A_BIST_MEN %b, A_BIST_WEN %b, A_BIST_REN %b)",
+                            A_BIST_MEN, A_BIST_WEN, A_BIST_REN));
+      if ((A_MEN === 1'b1 || A_BIST_MEN === 1'b1) && $realtime - select_ns < 1.5 * period_ns)
+        pin_error($sformatf("access in the cycle after A_BIST_EN changed at %0.3f ns", select_ns));
+    end
+    if (A_MEN === 1'b1 || A_BIST_MEN === 1'b1) access_ns = $realtime;
+  end
+
+  // Time each change of A_BIST_EN
+  // The flip-flop that drives A_BIST_EN changes in the time step of the
+  // clock edge, after the macro has sampled its pins. An access at that
+  // edge is therefore in the cycle before the change.
+  always @(A_BIST_EN) begin
+    if (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1) begin
+      if ($realtime >= judge_from_ns && select_seen !== 1'bx && A_BIST_EN !== select_seen) begin
+        if ($realtime - access_ns < 0.5 * period_ns)
+          pin_error($sformatf("access at %0.3f ns in the cycle before A_BIST_EN changed to %b",
+                              access_ns, A_BIST_EN));
+        select_ns = $realtime;
+      end
+      select_seen = A_BIST_EN;
+    end
+  end
+
   // Access the array
   // A write with the read enable high also reads the new word (write-through).
   always @(posedge clock) begin

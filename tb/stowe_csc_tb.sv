@@ -16,6 +16,8 @@ module stowe_csc_tb;
   localparam int CLEAN_EXCESS_LIMIT = 64;
   localparam int REFETCH_WAIT_LIMIT = 10;
   localparam int PIXEL_CYCLES = 2;
+  // March C- makes ten accesses to each of 512 words, one every two cycles
+  localparam int MEMORY_TEST_CYCLES = 10 * 512 * 2;
   localparam real KPIXEL_CYCLES_LIMIT = 2000.0;
   localparam real SCAN_PERIOD_NS = 50.0;
   localparam real SCAN_HALF_NS = SCAN_PERIOD_NS / 2.0;
@@ -163,6 +165,11 @@ module stowe_csc_tb;
   bit idle_since_drain;
   int waits_checked;
   int window_takes;
+
+  // strip state and memory tests, from the accepted beats
+  bit strip_open_seen;
+  int test_start_edge_seen;
+  int test_busy_until;
 
   // output pointers and counts
   int unf_pointer;
@@ -538,8 +545,43 @@ module stowe_csc_tb;
                      beat_pixel, transfer_edge, after, transfer_edge - limit_edge));
   endtask
 
+  // Follow the strip state of the interface document, so that a start of
+  // the memory test is known, and check that no beat is taken while the
+  // test runs.
+  task automatic track_memory_test(input int transfer_edge);
+    bit kept;
+    if (transfer_edge < test_busy_until) begin
+      fail($sformatf("beat %016h taken %0d edges after the start of a memory test, which lasts at least %0d",
+                     beat_word, transfer_edge - test_start_edge_seen, MEMORY_TEST_CYCLES));
+      return;
+    end
+    if (test_busy_until != 0) begin
+      $display("cycle %0d: first beat after the memory test taken %0d edges after its start",
+               transfer_edge, transfer_edge - test_start_edge_seen);
+      test_busy_until = 0;
+    end
+
+    kept = beat_pixel != NO_PIXEL;
+    case (beat_word[49:48])
+      2'd0: begin
+        if (beat_word[52] || (beat_word[50] && !strip_open_seen)) strip_open_seen = 1'b1;
+        if (kept && beat_word[53]) strip_open_seen = 1'b0;
+      end
+      2'd1: begin
+        if (beat_word[15:0] == 16'h0001 && beat_word[16]) strip_open_seen = 1'b0;
+        if (beat_word[15:0] == 16'h0110 && beat_word[16] && !strip_open_seen) begin
+          test_start_edge_seen = transfer_edge;
+          test_busy_until = transfer_edge + MEMORY_TEST_CYCLES;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
   task automatic accept_beat(input int transfer_edge);
     check_wait(transfer_edge);
+    if (failed) return;
+    track_memory_test(transfer_edge);
     if (failed) return;
 
     // measure a beat that waited through the release
@@ -742,6 +784,8 @@ module stowe_csc_tb;
     previous_word = beat_word;
     after_reset = 1'b0;
     idle_since_drain = 1'b1;
+    strip_open_seen = 1'b0;
+    test_busy_until = 0;
     cls_stalled = 1'b0;
     tile_stalled = 1'b0;
     quiet_count = 0;
@@ -862,6 +906,8 @@ module stowe_csc_tb;
             leave_edge = reset_first_low + reset_length + 3;
             after_reset = 1'b1;
             previous_kept = 1'b0;
+            strip_open_seen = 1'b0;
+            test_busy_until = 0;
             previous_word = '0;
             if (reset_by_command) command_index++;
             engine = STATE_FETCH;
@@ -1125,6 +1171,9 @@ module stowe_csc_tb;
     idle_since_drain = 1'b1;
     waits_checked = 0;
     window_takes = 0;
+    strip_open_seen = 1'b0;
+    test_start_edge_seen = 0;
+    test_busy_until = 0;
     unf_pointer = 0;
     clean_pointer = 0;
     tile_pointer = 0;
