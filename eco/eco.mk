@@ -62,3 +62,10 @@ ECO_SIGNOFF_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) -o build/flow/fin
 eco-signoff: eco-synth eco-layout
 	signoff run $(ECO_CONFIG) --only lock --out $(BUILD)/signoff-eco-lock
 	$(ECO_SIGNOFF_MAKE) signoff-checks SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# Hand-off package of release 1.5.1, from the changed layout
+# The copy has no history of its own, so the commit is this checkout's.
+handoff: eco-synth eco-layout
+	$(ECO_SIGNOFF_MAKE) package HANDOFF_COMMIT=$(HANDOFF_COMMIT) LAYOUT_COMMIT=$(HANDOFF_COMMIT)
+	rm -rf $(BUILD)/handoff && cp -r $(ECO_TREE)/build/handoff $(BUILD)/handoff
+	@echo "handoff: release 1.5.1 in $(BUILD)/handoff"

@@ -1,13 +1,13 @@
 # Hand-off package, views and the whole sign-off
 
-.PHONY: handoff views signoff signoff-checks signoff-summary-fails power-runs power-breakdown macro-power macro-power-settings macro-power-fails power-ratios power-ratios-fails check-lef check-lef-fails \
+.PHONY: handoff package views signoff signoff-checks signoff-summary-fails power-runs power-breakdown macro-power macro-power-settings macro-power-fails power-ratios power-ratios-fails check-lef check-lef-fails \
 	check-gds check-gds-fails spef-units-fails compare-views-fails manifest-fails picture placement-picture check-clock-entry check-clock-entry-fails
 
 # Refuse a layout folder apart from the build folder
 # The flow's stamps and netlist live in BUILD, so with FLOW pointed elsewhere
 # a missing stamp rebuilds the whole layout in FLOW. Point HANDOFF_FLOW at
 # another layout instead, which no rule of the flow rebuilds.
-ifneq ($(filter handoff views signoff power-ratios power-ratios-fails manifest-fails,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff package views signoff power-ratios power-ratios-fails manifest-fails,$(MAKECMDGOALS)),)
 ifneq ($(abspath $(FLOW)),$(abspath $(BUILD)/flow))
 $(error FLOW is $(FLOW) but BUILD is $(BUILD); leave FLOW to BUILD, and give another layout as HANDOFF_FLOW)
 endif
@@ -284,7 +284,8 @@ manifest-fails: $(HANDOFF)/MANIFEST.tsv
 	grep "FAIL: .* not on this layout" $(CHECKS)/manifest_damaged.log
 	rm -f $(CHECKS)/manifest_layout.def
 
-handoff: $(HANDOFF)/MANIFEST.tsv
+# The package of the layout in FLOW; make handoff packs the changed copy
+package: $(HANDOFF)/MANIFEST.tsv
 	@cat $(HANDOFF)/reports/power.txt $(HANDOFF)/reports/clock.txt
 	@grep -h "worst\|ratio" $(HANDOFF)/reports/ir.txt $(HANDOFF)/reports/ir_bist.txt
 	@tail -n 1 $(HANDOFF)/reports/views.txt
