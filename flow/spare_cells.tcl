@@ -155,6 +155,20 @@ proc place_spare_cells {} {
     incr group
   }
 
+  # Join the new cells to the supplies
+  # Cells made here, unlike those of the repair commands, get no supply
+  # connection of their own.
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+          error "spare_cells: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        }
+      }
+    }
+  }
+
   # Keep the gates and ties from repair, but not the flip-flops
   # A dont_touch flip-flop stops the clock tree builder.
   foreach inst $kept {
