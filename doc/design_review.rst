@@ -746,3 +746,100 @@ fails six.
      - document
      - Corrected.
      - this review
+
+Review of the change in metal alone
+-----------------------------------
+
+``DROP_DISABLE`` and metal revision 1 (release 1.5.1) were made on the
+routed database of release 1.5 by reconnecting five spares and the
+revision pair. The change was reviewed before sign-off against the RTL
+patch in ``eco/``, the nets that ``eco/eco_plan.py`` found and every
+reconnection of the stage's log. The two netlists differ in exactly the
+23 pins that the log lists, and no cell was added, removed, moved,
+resized or given another master. A test of the patched ``tile_stats``
+alone, kept outside the repository, wrote the register in mid-strip
+and checked each record, and its copy that used the register in place
+of the strip's copy failed four records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - E1
+     - The change had no test: the first copy held only the RTL patch,
+       and the unchanged bench on the changed RTL failed ``idle``,
+       ``config`` and ``reset`` on the ID read.
+     - high
+     - Fixed before sign-off: ``eco/model.patch`` and
+       ``eco/bench.patch`` add the model's ID, the 9-bit read-back and
+       the strip's copy, a section of ``test=strips`` that sets and
+       clears the bit in mid-strip with tiles that would drop, and the
+       read-back in ``test=config``.
+     - ``make eco-bench`` (in CI); the changed bench fails ``strips``
+       at tile record 41 on release 1.5
+   * - E2
+     - The documents still gave ``DROP_THRESHOLD`` as bits 7:0, the
+       revision as 0, and the spare flip-flops as unclocked.
+     - medium
+     - Fixed: the interface document, and the specification's spare
+       cells and changes in metal alone.
+     - reading
+   * - E3
+     - Scan. The two new flip-flops are not in the chains and clock on
+       every shift edge, so five scanned flip-flops (response bit 40 and
+       the four queued drop bits) capture from cells that a scan
+       pattern does not set.
+     - low
+     - Not fixed: the project has no pattern generation. The
+       specification tells a test program to model the two flip-flops
+       or mask those five captures.
+     - none
+   * - E4
+     - A write of ``DROP_DISABLE`` in mid-strip, and records queued
+       across a strip start. The bit is copied on the same edge as the
+       threshold, and the copy is used one stage later, at the queue
+       push, which never matters because a strip starts only once the
+       back end is idle.
+     - none
+     - No fault.
+     - ``test=strips`` of the changed bench, RTL and final netlist
+   * - E5
+     - Read-back. The net that the plan found equals ``cfg_addr ==
+       0x0007`` over all 65,536 addresses; the response register loads
+       only on a taken read, and a hit on 0x0007 rules out its other
+       branch. With random state at every address, bit 40 differs from
+       release 1.5 only at 0x0000 (the revision) and 0x0007.
+     - none
+     - No fault.
+     - ``test=config``; sign-off equiv against the changed RTL
+   * - E6
+     - Reset, scan mode and the test mode. Both flip-flops take the
+       threshold's reset from the synchronizer's bypass mux, reset to 0,
+       and have their scan enable and input tied low.
+     - none
+     - No fault.
+     - ``test=reset``; ``make reset-x`` on the changed layout
+   * - E7
+     - Revision bit 0: the tie-low net had one load, now on the
+       tie-high's net, which had none.
+     - none
+     - No fault.
+     - the ID read of ``idle``, ``config`` and ``reset``
+   * - E8
+     - The record's drop bit: the old comparison net fed only the four
+       entries and now feeds only the mux.
+     - none
+     - No fault.
+     - ``test=strips``; sign-off equiv
+   * - E9
+     - Timing of the new nets on the extracted layout. Setup slack 0.567
+       ns into the response bit, 5.76 to 6.94 ns elsewhere; hold 0.303 to
+       0.546 ns; no slew or load violation.
+     - none
+     - No fault.
+     - sign-off slack and electrical on the changed layout

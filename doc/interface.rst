@@ -271,7 +271,11 @@ is complete at its last cleaned pixel in the window, on row
 ``64 * (r >> 6) + 63`` or on the last row of the strip. Its record then
 has::
 
-    drop = cloud * 256 > DROP_THRESHOLD * count
+    drop = cloud * 256 > DROP_THRESHOLD[7:0] * count and not DROP_DISABLE
+
+With ``DROP_DISABLE`` set, every record of the strip leaves with drop 0,
+for calibration and test frames, since no threshold can keep a tile
+whose every pixel is cloud.
 
 Output beats
 ------------
@@ -374,8 +378,9 @@ every register. All registers take their reset value on every reset.
    * - 0x0000
      - ID
      - R
-     - 0x5C5C0000 + H
-     - identification and ``HIDDEN_UNITS``
+     - 0x5C5C0000 + 256 * M + H
+     - bits 31:16: 0x5C5C; bits 15:8: metal revision ``M`` (0 in
+       release 1.5, 1 in release 1.5.1); bits 7:0: ``HIDDEN_UNITS``
    * - 0x0001
      - CONTROL
      - W
@@ -406,7 +411,8 @@ every register. All registers take their reset value on every reset.
      - DROP_THRESHOLD
      - RW
      - 0x80
-     - bits 7:0
+     - bits 7:0: threshold; bit 8: ``DROP_DISABLE`` (release 1.5.1;
+       in release 1.5 it reads as 0 and is ignored)
    * - 0x0008
      - ECC_CORRECTED
      - R

@@ -669,8 +669,10 @@ synthesis of the changed units took the netlist of release 1.2.1 to
 the fan-out trees of release 1.3 brought the netlist back to 762,529
 um2 in the 1,371,463 um2 of free area (55.6%, run 26). The netlist of
 release 1.4 holds 749,755 um2, a starting utilization of 54.7% against
-the 56% of the rule (run 31). It places at 58.2% and routes with no
-overflow. ``make check-floorplan`` fails on a starting
+the 56% of the rule (run 31). Release 1.5 adds the metal revision and
+48 spare groups (see Spare cells), whose area counts in the starting
+utilization: 759,617 um2, or 55.4%. It places at 59.0% and routes with
+no overflow. ``make check-floorplan`` fails on a starting
 utilization over 56% unless the pending file lists it.
 
 The placement of the release layout is shown below, each cell coloured
@@ -683,6 +685,149 @@ picture is drawn by ``make placement-picture``.
 
 .. image:: placement.png
    :width: 640
+
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells, so that a late change of the logic can
+be made in the metal layers alone, with the base layers unchanged. One
+group holds the cells that small fixes most often need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - use
+   * - two ``nand2_1``, two ``nor2_1``, two ``inv_1``
+     - any two-level function of a few inputs
+   * - ``a21oi_1``, ``o21ai_1``
+     - an AND or OR into an existing term
+   * - ``mux2_1``, ``xor2_1``
+     - a selection or a comparison
+   * - ``buf_2``
+     - a long new net
+   * - ``sdfrbpq_1``
+     - a new register bit with reset and scan input
+   * - ``tiehi``
+     - a constant 1
+   * - ``antennanp``
+     - a diode for a net whose antenna ratio a change breaks
+
+Every input of a group is tied low, eight inputs to a ``tielo`` cell
+(the Liberty's fanout limit), so each group also has four ``tielo``
+cells, whose spare loads give a constant 0. A group holds 18 cells and
+205 um2. Outputs are left open. The gates and ties are marked
+``dont_touch``, so that repair neither resizes nor removes them. The
+flip-flop is not marked, because a ``dont_touch`` flip-flop stops the
+clock tree builder. Its clock, reset, data and scan pins are tied low,
+so it is held in reset with no clock. It is therefore no sink of the
+tree, starts and ends no timed path, has no clock domain and no
+asynchronous input, and holds a known value in four-state simulation.
+Spare flip-flops stay out of the scan chains, which keep eight chains
+of 906 and 907 flip-flops. A flip-flop that a change takes into use is
+connected to the clock, reset and data nets of its new function and is
+not scanned.
+
+A group stands at each 200 um pitch of every column of free rows and
+in each channel between the macro rows, 48 groups in all: 7 in the west
+strip, 14 in the east strip, 8 in each of the two bank channels and 11
+in the central band. The stage script finds these regions from the
+placement keep-outs and the macros of the floorplan, so no group sits
+over a macro or its keep-out, and places the groups after the first
+global placement, before legalization. A logic cell is then at most
+about 100 um from a group in each direction.
+
+The pitch is the smallest that keeps the starting utilization under
+the 56% rule: the 9,841 um2 of the 48 groups raise it from 54.7% to
+55.4%, and a 150 um pitch would need twice as many groups and exceed
+56%. At that pitch an ECO net runs about 200 um from its source to a
+spare and as far again to its loads. With 0.173 fF/um of wire, a net of
+400 um driven by an ``inv_1`` at the slow corner costs 0.45 ns and
+rises in 0.48 ns, against the 8.695 ns period and the Liberty's 2.5 ns
+limit. A net across the die (1,600 um) costs 1.35 ns on an ``inv_1``
+and 0.79 ns on the ``buf_2``, whose slew then stays under 0.9 ns.
+
+The spare cells are named ``spare_G_ROLE`` (for example
+``spare_12_nand2_0`` or ``spare_12_flop``), and their ties
+``spare_G_tie_K`` on nets ``spare_G_low_K``. Their leakage is part of
+every power figure. Spare flip-flops are left out of the gated share,
+with their count printed, because they have no clock.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Bits 15:8 of ``ID`` read an 8-bit metal revision, 0 in release 1.5.
+Each bit comes from one cell of a pair in the ``metal_revision``
+wrapper: a ``tielo`` and a ``tiehi`` placed side by side, both kept
+through synthesis and marked ``dont_touch`` in layout, with the bit's
+net on the cell of its value. A change of Metal1 to Metal5 alone moves
+the net to the other cell and so sets the bit either way. A change in
+metal alone raises the revision by one.
+
+Changes in metal alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+A change asked for after the base layers are committed is made on the
+routed database of the release, whose RTL, scripts, bench and sign-off
+configuration stay as they are, so that ``make`` rebuilds that
+database. The change itself lives in ``eco/``: patches of the RTL, the
+reference model and the bench, which ``make eco-tree`` applies to a
+copy of the checkout in ``build/eco/tree``, where the cases are
+written anew from the changed model. The changed RTL is synthesized in
+the copy, and the equivalence check proves the changed layout equal to
+that netlist.
+
+No tool computes the patch. ``eco/eco_plan.py`` finds the nets that the
+new logic reads on the release's routed netlist: the named registers'
+pins, and a net that equals a given function of the configuration
+address, found by evaluating every net whose cone holds only the
+address registers over all 65,536 addresses. The stage script
+``flow/eco_metal.tcl`` then takes the spares nearest the logic they
+join, moves pins from net to net, removes the wiring of every net whose
+pins changed, and routes those nets again from an incremental global
+route. It adds, removes, moves and resizes no cell, and it fails if the
+cell count changes. The changed layout has its own sign-off
+configuration, ``signoff/stowe_csc_eco.toml``, which includes the
+release's and adds a ``[frozen]`` table against the release's routed
+DEF (base layers, ports, pins, pin order, outline, and TopMetal1 and
+above unchanged) and goals that hold the added, removed, moved and
+resized cells at zero.
+
+Release 1.5.1 is the first such change. It adds ``DROP_DISABLE``, bit 8
+of ``DROP_THRESHOLD``, and sets the metal revision to 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cells used
+     - connections
+   * - ``drop_disable``, written with the threshold
+     - a spare flip-flop
+     - data from write-data bit 8, clock and reset of
+       ``drop_threshold[0]``
+   * - ``disable_active``, the strip's copy
+     - a spare flip-flop
+     - data from ``drop_disable``, clock and reset of
+       ``threshold_active[0]``
+   * - the record's drop bit cleared while the copy is set
+     - a spare ``mux2_1``
+     - the comparison on ``A0``, its tied-low input on ``A1``,
+       ``disable_active`` on ``S``, output to the four queue entries'
+       drop bits
+   * - read-back in bit 8 of the response
+     - a spare ``a21oi_1`` and ``inv_1``
+     - the address hit of ``DROP_THRESHOLD`` and ``drop_disable`` ORed
+       into the data input of the response register's bit 40
+   * - metal revision 1
+     - the pair of bit 0
+     - the bit's one load moved from the ``tielo`` to the ``tiehi``
+
+The two flip-flops are not in the scan chains. They are clocked during
+shift, since their gates open with the test enable, so after a load
+they hold values from one and two shifts back, and five scanned
+flip-flops (the response bit and the four drop bits) capture from them.
+A test program must model them or mask those five captures.
 
 Memory read timing
 ~~~~~~~~~~~~~~~~~~

@@ -45,7 +45,10 @@ sign-off allows twelve runs, and all twelve are used.
      - memory test passing, refused in mid-strip, accepted at strip end,
        started straight after an end of strip, a read and a commit, or a
        CONTROL end of strip, pixels flagged until the coefficients are
-       reloaded
+       reloaded; pixels presented on every cycle around a start, the
+       test and its end, starts straight behind classifier writes and
+       behind a ``COEF_READ_ADDR`` write, and starts refused in mid-line
+       and between lines, each with a pixel at once behind it
    * - ``reset``
      - resets in mid-traffic at the minimum length, an access in the
        first cycle after release, a reset in the cycle of a coefficient
@@ -344,7 +347,35 @@ written from the pin behaviour of the kit's models: the BIST port takes
 over every pin while ``A_BIST_EN`` is high, a write with ``A_REN`` high
 also reads the new word, the bit masks apply to writes, and ``A_DOUT``
 holds the last word read. Without a fault they are meant to behave as
-the kit's models. ``make bist-kit`` checks this for the memory test: it
+the kit's models.
+
+The models also fail a run on a pin rule broken at a clock edge, from
+the eighth cycle on, because gate-level runs start from random
+flip-flops:
+
+.. list-table:: Pin rules checked by the memory models
+   :header-rows: 1
+
+   * - rule
+     - seen failing on
+   * - ``A_REN`` and ``A_WEN`` never high together (the specification's
+       rule; the kit itself reads the new word)
+     - mutant 106, in ``test=config``
+   * - no functional enable while ``A_BIST_EN`` selects the test port
+     - a copy with ``A_BIST_EN`` tied high
+   * - no test enable while the function port is selected
+     - a copy with ``A_BIST_EN`` tied low
+   * - no access in the cycle before or after a change of ``A_BIST_EN``
+       (the kit's rule)
+     - two copies with the wrappers' select moved by one cycle
+
+The bench follows the strip state from the accepted beats and fails a
+run on a beat taken less than 10,240 cycles (ten accesses to each of
+512 words, one every two cycles) after an accepted memory-test start.
+It was seen failing on a copy whose ingress ignores the test's busy
+flags, four edges after the start.
+
+``make bist-kit`` checks the models against the kit's for the memory test: it
 runs ``test=bist`` on the final netlist with the kit's behavioural
 models in place of these, in the simulator, and ``make signoff`` runs
 it beside the sign-off's netlist runs. ``make bist-kit-fails`` must see
@@ -499,14 +530,16 @@ Mutants
 
 The sign-off draws 30 mutants over all modules and 20 more in control
 logic. With the ``faults`` run and the test-mode section the bench
-catches 26 of the 30 and 17 of the 20. Each survivor was taken to the
+catches 26 of the 30 and 18 of the 20. Each survivor was taken to the
 equivalence check with ``make mutant-proof MUTANT=N``: the RTL with the
 mutant's patch from ``tests/cases/mutants/`` applied is synthesized and
 proved against the RTL as it stands, with registers free to differ and
 the memories compared at their pins. One survivor is proved equivalent.
-The other six are surviving mutants that the testbench misses: two
-change what a memory sees at its pins, and the equivalence check found
-no proof for four.
+Mutant 106 is now caught by the memory models' pin rules. The other
+five are surviving mutants that the testbench misses: one changes what a
+memory sees in a state that no input sequence reaches, and the
+equivalence check found no proof for four, which change no port and
+cost power only.
 
 .. list-table::
    :header-rows: 1
@@ -526,18 +559,24 @@ no proof for four.
        (``rtl/coef_prefetch.sv``)
      - not equivalent: ``A_REN`` of ``u_front.u_bank_a.u_sram_0``
        differs
-     - missed: the hold loses the first cycle of a memory test, so a
-       queued read can reach the macro's function port then; every
-       bench run still passes, and no argument shows that no output
-       can change
+     - missed: it differs only in the first cycle of a memory test, and
+       only with a read-ahead slot queued or a slot pair unassigned
+       then. A start is decided only while the read-ahead is idle, and
+       in the two edges before the write goes on nothing can queue a
+       slot, since an invalidating write or a test end would stop the
+       decision and a refetch needs a kept pixel in the beat register.
+       The ``bist`` run presents pixels on every cycle around three
+       accepted starts, and a probe over the twelve runs and three
+       random runs (1,200 refused and 18 accepted starts) never saw the
+       state. The argument is not a proof
    * - 106
      - the read enable of bank B's macro 2 raised on writes
        (``rtl/sram_512x64.sv``)
      - not equivalent: ``A_REN`` of ``u_front.u_bank_b.u_sram_2``
        differs
-     - missed: on a coefficient write the macro sees its read enable
-       high with the write enable; every bench run still passes, and no
-       argument shows that no output can change
+     - caught: the memory models fail a run on ``A_REN`` and ``A_WEN``
+       high together (``test=config``, and also ``workload``,
+       ``window``, ``slowline`` and ``strips``)
    * - 4
      - ``clear_q`` of the memory test set again whenever the sequencer
        is idle (``rtl/march_bist.sv``)
