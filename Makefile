@@ -20,7 +20,6 @@ include tb/sim.mk
 include scripts/checks.mk
 include scripts/activity.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 # Content stamps: a stage reruns when an input's content changes, not its date
 stamp = $(patsubst %,$(BUILD)/stamps/%.sha,$(1))
@@ -147,3 +146,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# The change in metal alone, whose rules use the stamps and stages above
+include eco/eco.mk

@@ -112,6 +112,53 @@ proc plan_inst {key} {
   return [plan_object Inst $key]
 }
 
+# Net of the same buffer tree with room for one more load, nearest a point
+# A net of the reset tree may already drive the Liberty's eight loads, so
+# a new flip-flop takes its reset from the nearest branch of the same
+# tree that has room.
+proc net_with_room {net x y} {
+  set root $net
+  while 1 {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set best ""
+  set distance -1
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set candidate [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    foreach iterm [$candidate getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      }
+    }
+    set driver [$candidate getFirstOutput]
+    if {$loads >= $::spare_tie_fanout || $driver eq "NULL"} {
+      continue
+    }
+    lassign [centre [$driver getInst]] dx dy
+    set d [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < 0 || $d < $distance} {
+      set best $candidate
+      set distance $d
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no net of the tree of [$net getName] has room for a load"
+  }
+  return $best
+}
+
 # Open the global routes for the change
 global_route -start_incremental
 
@@ -121,7 +168,7 @@ set disable [take_spare flop {*}[centre $threshold]]
 set disable_net [eco_net eco_drop_disable]
 reconnect $disable D [plan_net write_data_net]
 reconnect $disable CLK [plan_net threshold_clock]
-reconnect $disable RESET_B [plan_net threshold_reset]
+reconnect $disable RESET_B [net_with_room [plan_net threshold_reset] {*}[centre $disable]]
 reconnect $disable Q $disable_net
 
 # Copy it for the strip beside the threshold's copy
@@ -130,7 +177,7 @@ set copy [take_spare flop {*}[centre $active]]
 set active_net [eco_net eco_disable_active]
 reconnect $copy D $disable_net
 reconnect $copy CLK [plan_net threshold_active_clock]
-reconnect $copy RESET_B [plan_net threshold_active_reset]
+reconnect $copy RESET_B [net_with_room [plan_net threshold_active_reset] {*}[centre $copy]]
 reconnect $copy Q $active_net
 
 # Clear the drop bit of each record while the strip's copy is set
@@ -192,8 +239,20 @@ foreach iterm [$low_net getITerms] {
   }
 }
 
-# Route again only the nets whose pins changed
+# Check the loads of every changed net against the Liberty's limit
 set ::touched [lsort -unique $::touched]
+foreach name $::touched {
+  set net [$block findNet $name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads > $::spare_tie_fanout && [$net getSigType] ne "CLOCK"} {
+    error "eco: $name drives $loads loads, over $::spare_tie_fanout"
+  }
+}
+
+# Route again only the nets whose pins changed
 foreach name $::touched {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
