@@ -1,4 +1,4 @@
-Release 1.5.1: report the metal revision of each ID read in the testbench
+Release 1.5.1: report the metal revision of each ID read in the testbench, and expect revision 1 in the four-state reset check
 
 --- a/tb/stowe_csc_tb.sv
 +++ b/tb/stowe_csc_tb.sv
@@ -12,3 +12,15 @@ Release 1.5.1: report the metal revision of each ID read in the testbench
        resp_pointer++;
        resp_matched++;
        responses_since_reset++;
+--- a/tests/reset_x_tb.sv
++++ b/tests/reset_x_tb.sv
+@@ -16,7 +16,8 @@
+   localparam int HIDDEN_UNITS = 6;
+   localparam logic [15:0] ID_ADDRESS = 16'h0000;
+   localparam logic [63:0] READ_BEAT = {14'd0, 2'd2, 32'd0, ID_ADDRESS};
+-  localparam logic [63:0] ID_RESPONSE = {32'h5C5C_0000 + HIDDEN_UNITS, ID_ADDRESS, 14'd0, 2'd1};
++  localparam int METAL_REVISION = 1;
++  localparam logic [63:0] ID_RESPONSE = {32'h5C5C_0000 + 256 * METAL_REVISION + HIDDEN_UNITS, ID_ADDRESS, 14'd0, 2'd1};
+ 
+   logic clk = 1'b0;
+   logic rst_n = 1'b0;

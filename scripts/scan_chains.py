@@ -32,7 +32,10 @@ def trace(cells, chains):
         for pin, net in pins.items():
             if pin in OUTPUT_PINS and net:
                 drivers[net] = (master, name, pins)
-    flops = sum(1 for master, _, _ in cells if FLOP.match(master))
+    # Spare flip-flops stay out of the chains, also once a change uses one
+    flops = sum(1 for master, name, _ in cells if FLOP.match(master) and not name.lstrip("\\").startswith("spare_"))
+    spares = sum(1 for master, name, _ in cells if FLOP.match(master) and name.lstrip("\\").startswith("spare_"))
+    print("scan_chains: %d spare flip-flops left out of the chains" % spares)
 
     # Walk each chain back from scan_out to scan_in
     lengths, inversions, faults, seen = [], [], [], set()
