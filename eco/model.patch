@@ -1,5 +1,45 @@
 Release 1.5.1: DROP_DISABLE in DROP_THRESHOLD bit 8 and metal revision 1 in the reference model and the cases
 
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -767,6 +767,11 @@
+     run.line(64, reads={30: [(stowe.ID, 0)]})
+     run.line(64)
+     run.line(30, eol=False)
++
++    # Disable drop in the last beat before the reset
++    # The reset opens every gate while the beat still holds the bit, so the
++    # register loads it again, and only the reset itself clears it.
++    run.write(stowe.DROP_THRESHOLD, stowe.DROP_DISABLE | 0x80)
+     run.reset(wait=3, pulse=4)
+ 
+     # Write in the first cycle after release
+@@ -997,6 +1002,25 @@
+     run.line(520)
+     run.line(520, eos=True)
+ 
++    # Disable drop before a strip, clear it and set it again in mid-strip, at
++    # a threshold that drops any cloud
++    run.write(stowe.WIN_WIDTH, 136)
++    run.write(stowe.DROP_THRESHOLD, stowe.DROP_DISABLE)
++    run.line(136, sos=True)
++    run.write(stowe.DROP_THRESHOLD, 0x00)
++    run.read(stowe.DROP_THRESHOLD)
++    run.line(136)
++    run.line(136, eos=True)
++    run.line(136, sos=True)
++    run.write(stowe.DROP_THRESHOLD, stowe.DROP_DISABLE | 0x10)
++    run.read(stowe.DROP_THRESHOLD)
++    run.line(136)
++    run.line(136, eos=True)
++    run.line(136, sos=True)
++    run.write(stowe.DROP_THRESHOLD, 0xFF)
++    run.line(136)
++    run.line(136, eos=True)
++
+     # Count snow as cloud in three lines of 64 from column 1000
+     run.write(stowe.WIN_START, 1000)
+     run.write(stowe.WIN_WIDTH, 64)
 --- a/model/stowe_model.py
 +++ b/model/stowe_model.py
 @@ -55,6 +55,10 @@
@@ -48,34 +88,6 @@ Release 1.5.1: DROP_DISABLE in DROP_THRESHOLD bit 8 and metal revision 1 in the 
                      tiles.append(drop << 2 | last_row << 3 | ((r >> 6) & 0xFF) << 8
                                   | tile << 16 | cloud << 21 | pixels << 34)
                      stats["tiles"] += 1
---- a/model/make_cases.py
-+++ b/model/make_cases.py
-@@ -997,6 +997,25 @@
-     run.line(520)
-     run.line(520, eos=True)
- 
-+    # Disable drop before a strip, clear it and set it again in mid-strip, at
-+    # a threshold that drops any cloud
-+    run.write(stowe.WIN_WIDTH, 136)
-+    run.write(stowe.DROP_THRESHOLD, stowe.DROP_DISABLE)
-+    run.line(136, sos=True)
-+    run.write(stowe.DROP_THRESHOLD, 0x00)
-+    run.read(stowe.DROP_THRESHOLD)
-+    run.line(136)
-+    run.line(136, eos=True)
-+    run.line(136, sos=True)
-+    run.write(stowe.DROP_THRESHOLD, stowe.DROP_DISABLE | 0x10)
-+    run.read(stowe.DROP_THRESHOLD)
-+    run.line(136)
-+    run.line(136, eos=True)
-+    run.line(136, sos=True)
-+    run.write(stowe.DROP_THRESHOLD, 0xFF)
-+    run.line(136)
-+    run.line(136, eos=True)
-+
-     # Count snow as cloud in three lines of 64 from column 1000
-     run.write(stowe.WIN_START, 1000)
-     run.write(stowe.WIN_WIDTH, 64)
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -223,9 +223,9 @@
