@@ -525,6 +525,42 @@ mutant that only holds a gate open (see below) leaves every bench run
 passing; the failing copy above holds high the same two pins that two of
 those survivors hold high, and the rules report both.
 
+Release 1.5.1
+-------------
+
+The change in metal alone has its bench as patches in ``eco/``
+(``model.patch`` and ``bench.patch``), which ``make eco-tree`` applies
+with the RTL patch to a copy of the checkout, where the cases are
+written anew from the changed model. The twelve runs stay twelve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added in release 1.5.1
+   * - ``strips``
+     - three strips of three lines at a threshold that drops any cloud:
+       ``DROP_DISABLE`` set before the first and cleared in its middle
+       (read back 0x000), set again with the threshold 0x10 in the
+       middle of the second (read back 0x110), and the third's records
+       kept with drop 0
+   * - ``config``
+     - the register sweep reads back bits 8:0 of ``DROP_THRESHOLD``
+   * - ``reset``
+     - ``DROP_DISABLE`` written in the last beat before the mid-line
+       reset, and read back as 0 after it
+   * - ``idle``, ``config``, ``reset``
+     - ID reads 0x5C5C0106, and the four-state reset check expects it
+
+The reset case is there because a mutant that never resets
+``drop_disable`` survived the first draw: the reset opens every clock
+gate before it resets the block, so the register loaded the beat
+register's write data, which was 0. With the bit in the last beat the
+mutant fails ``test=reset``. ``make eco-bench``, part of ``make ci``,
+runs the sign-off's design and bench checks on the copy, and the
+changed bench fails ``idle``, ``config``, ``reset`` (ID) and ``strips``
+(tile record 41) on release 1.5's RTL.
+
 Mutants
 -------
 

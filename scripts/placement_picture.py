@@ -30,6 +30,7 @@ UNITS = [
     ("output queues", "#f032e6", ["u_back.u_class_out", "u_back.u_tile_out", "u_back."]),
     ("clock control", "#000075", ["u_clock."]),
     ("memory test", "#9a6324", ["u_bist."]),
+    ("spares and revision", "#000000", ["spare_", "u_revision."]),
 ]
 UNPLACED_UNIT = ("other buffers", "#a9a9a9")
 SKIPPED = re.compile(r"^sg13g2_(fill|decap|antenna)")
