@@ -837,9 +837,12 @@ of the strip's copy failed four records.
      - No fault.
      - ``test=strips``; sign-off equiv
    * - E9
-     - Timing of the new nets on the extracted layout. Setup slack 0.567
+     - Timing of the new nets on the extracted layout of the first
+       trial. Setup slack 0.567
        ns into the response bit, 5.76 to 6.94 ns elsewhere; hold 0.303 to
-       0.546 ns; no slew or load violation.
+       0.546 ns; no slew or load violation. The reviewer did not
+       check fanout: two reset nets then drove nine loads, which the
+       sign-off found (run 34).
      - none
-     - No fault.
-     - sign-off slack and electrical on the changed layout
+     - No fault in timing; the fanout was mended before release.
+     - sign-off slack and electrical on the changed layout (run 35)

@@ -3,30 +3,66 @@ Stowe-CSC integration guide
 
 Stowe-CSC is delivered as one hard block, ``stowe_csc``, for the payload
 processor's die, which carries three of them. The block is flat, holds
-ten SRAMs and 47,827 placed cells (fill, decap and tap cells aside), and
+ten SRAMs and 48,786 placed cells (fill, decap and tap cells aside), and
 runs on one clock at 115 MHz. This guide gives what you need to place,
 supply, clock, time and test it in the chip. The ports and the
 behaviour behind them are described in the Stowe-CSC interface
 document.
 
-Every figure below comes from the layout of commit 2b4c74d (run 31 in
-the layout runs, ``make signoff`` from a clean checkout), built with
-``make final`` and measured on it by ``make handoff`` and by the
-sign-off's checks, unless another source is named. The package was built
-from the same commit in a second clean checkout, whose layout came out
-identical, byte for byte in its DEF (run 32 in the layout runs). Its
-manifest names that commit for every file.
+This is release 1.5.1: the layout of release 1.5 with one change made
+in the metal layers alone. Every figure below comes from the changed
+layout (DEF sha256 6983983e...), built by ``make signoff`` from a clean
+checkout of commit cc8c58e (run 35 in the layout runs) and measured on
+it by the sign-off's checks and by ``make handoff``, which built the
+package from a second clean checkout of commit e8064b1 with the same
+layout, byte for byte in its DEF (run 36). The manifest names the
+layout and the commit of every file.
 
-This is release 1.4. Every power figure now includes the SRAMs' access
-energy, which the power analysis had mostly left out, so full load is
-38.3 mW and the memory test 43.4 mW, more than full load. The clock tree
-was rebuilt with half as many buffers, and each coefficient bank loads
-its write-data register only for a write, so the cells draw 29.5 mW at
-full load against 33.0 mW. The layout was built anew, so the pins, the
-clock figures, the power, the drop, the scan chains and the parasitics
-all differ from those of release 1.3. Release 1.4 supersedes release
-1.3 (layout and package of commit dcdd3c2) and every earlier release.
-The manifest of each package names the layout that it was built from.
+Release 1.5 carries 48 groups of spare cells and an 8-bit metal
+revision, so that a later fix can be made without new base masks (the
+Stowe-CSC specification, sections Spare cells and Metal revision). Its
+layout was built anew, so every pin, clock figure, power figure, drop,
+scan chain and parasitic differs from release 1.4's. Release 1.5.1 then
+adds, by reconnecting five spares, one register bit that the
+compressor asked for, and sets the revision to 1. Release 1.5.1
+supersedes release 1.5 (layout of commit cc8c58e), release 1.4
+(layout and package of commit 2b4c74d) and every earlier release.
+
+Changes in release 1.5.1
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - release 1.5
+     - release 1.5.1
+   * - ``ID`` (0x0000)
+     - 0x5C5C0006, bits 15:8 read the metal revision 0
+     - 0x5C5C0106, revision 1
+   * - ``DROP_THRESHOLD`` (0x0007)
+     - bits 7:0
+     - bit 8 is ``DROP_DISABLE`` (RW, reset 0): while the strip's copy
+       is set, every tile record of the strip leaves with drop 0. It
+       reads back at once and takes effect at the next strip start,
+       as the threshold does
+   * - pins, outline, abstract
+     - the release 1.5 layout
+     - unchanged: no pin moved, and the base layers, the grid and
+       TopMetal1 are those of release 1.5 (the sign-off's frozen check)
+   * - netlist
+     - 864 spare cells, inputs tied low
+     - two spare flip-flops, a ``mux2``, an ``a21oi`` and an ``inv``
+       in use, and 23 pins reconnected
+   * - timing models, parasitics, power
+     - of release 1.5
+     - written again from the changed layout; the figures below are
+       release 1.5.1's
+
+The two flip-flops that the change takes into use are not in the scan
+chains, and they are clocked while shifting. A test program must model
+them, or mask the five scanned flip-flops that capture from them (see
+Scan).
 
 The hand-off package
 --------------------
@@ -99,9 +135,9 @@ the west or east edge, with its centre 0.36 um inside the edge (x = 0.36
 or 2137.08 um). No signal pin is on the north or south edge, because
 SRAM rows lie under them. The pins lie between y = 525 and 902 um, in
 the central band. ``reports/pins.txt`` lists every pin with its centre.
-Most signal pins stand at another height than in release 1.3, so a chip
-floorplan made for release 1.3 or an earlier release must take the
-table below.
+Most signal pins stand at another height than in release 1.4, so a chip
+floorplan made for release 1.4 or an earlier release must take the
+table below. Release 1.5.1 keeps the pins of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -112,39 +148,39 @@ table below.
    * - ``pix_data[63:0]``
      - west
      - 525.84 to 901.32
+   * - ``scan_in[7:0]``
+     - west
+     - 551.04 (bit 7) to 882.42 (bit 0)
    * - ``pix_valid``, ``pix_ready``
      - west
-     - 862.26, 863.52
+     - 627.90, 655.62
    * - ``scan_en``
      - west
-     - 689.64
+     - 637.98
    * - ``rst_n``, ``test_mode``
      - west
-     - 690.90, 694.68
+     - 639.24, 646.80
    * - ``scan_clk``
      - west
-     - 698.46
+     - 660.66
    * - ``clk``
      - west
      - 709.80
-   * - ``scan_in[7:0]``
-     - west
-     - 544.74 (bit 7) to 562.38 (bit 0)
    * - ``cls_data[31:0]``
      - east
-     - 576.24 to 901.32
-   * - ``cls_valid``, ``cls_ready``
+     - 525.84 to 564.90
+   * - ``cls_ready``, ``cls_valid``
      - east
-     - 693.42, 695.94
-   * - ``tile_data[63:0]``
-     - east
-     - 774.06 to 882.42
+     - 566.16, 567.42
    * - ``scan_out[7:0]``
      - east
-     - 839.58 to 859.74
+     - 568.68 (bit 0) to 577.50 (bit 7)
+   * - ``tile_data[63:0]``
+     - east
+     - 578.76 to 804.30
    * - ``tile_valid``, ``tile_ready``
      - east
-     - 679.56, 680.82
+     - 631.68, 632.94
 
 The pins of one group are not always in bit order, and the groups
 interleave where their ranges overlap. Take each pin's place from
@@ -170,7 +206,7 @@ pin. ``pix_data[63:54]`` are reserved and join nothing inside, so their
 pins carry no gate area. Inside the block, the routed database passes
 the router's antenna check (sign-off), and the GDS passes ``make
 check-antenna``, which runs the kit's antenna deck with each diffusion
-counted only from the layer that joins it (run 31).
+counted only from the layer that joins it (run 35).
 
 Supply
 ------
@@ -225,13 +261,13 @@ grid adds to it.
      - of 1.2 V
      - where (um)
    * - ``VDD``
-     - 7.48 mV
-     - 0.62%
-     - (2119.4, 328.9), east strip, 18 um inside the east edge
+     - 7.52 mV
+     - 0.63%
+     - (1799.0, 86.9), east strip, beside the south-east SRAM
    * - ``VSS``
-     - 7.98 mV
-     - 0.67%
-     - (2099.3, 340.2), east strip, 38 um inside the east edge
+     - 7.67 mV
+     - 0.64%
+     - (2091.4, 158.8), east strip, 46 um inside the east edge
 
 ``reports/ir_VDD.png`` and ``reports/ir_VSS.png`` map the drop of each
 rail at that power.
@@ -242,7 +278,7 @@ Clocks
 ``clk`` runs at 115 MHz (8.695 ns) and enters on the west edge at
 y = 709.80 um. Inside the edge it reaches the clock mux and the five
 root gates, which are placed fixed in a column beside the pin, and the
-tree is built below them. ``scan_clk`` enters 11.34 um below ``clk``,
+tree is built below them. ``scan_clk`` enters 49.14 um below ``clk``,
 reaches the same mux and is used only with ``test_mode`` high, at up to
 20 MHz (50 ns). Route both pins as clocks from your own tree.
 
@@ -263,48 +299,40 @@ registers.
      - SRAMs (ns)
    * - func (``clk``)
      - slow
-     - 1.938 to 2.522
-     - 0.584
-     - 2.154
-     - 1.351 to 1.674
+     - 1.898 to 2.577
+     - 0.679
+     - 2.123
+     - 1.302 to 1.610
    * - func (``clk``)
      - typ
-     - 1.226 to 1.632
-     - 0.406
-     - 1.382
-     - 0.878 to 1.117
+     - 1.230 to 1.699
+     - 0.468
+     - 1.369
+     - 0.842 to 1.083
    * - func (``clk``)
      - fast
-     - 0.808 to 1.116
-     - 0.307
-     - 0.934
-     - 0.602 to 0.788
+     - 0.828 to 1.205
+     - 0.378
+     - 0.927
+     - 0.570 to 0.769
    * - shift (``scan_clk``)
      - slow
-     - 1.851 to 2.435
-     - 0.584
-     - 2.067
-     - 1.265 to 1.587
+     - 1.810 to 2.489
+     - 0.679
+     - 2.035
+     - 1.214 to 1.522
    * - shift (``scan_clk``)
      - typ
-     - 1.168 to 1.574
-     - 0.406
-     - 1.325
-     - 0.820 to 1.059
+     - 1.172 to 1.641
+     - 0.468
+     - 1.311
+     - 0.784 to 1.025
    * - shift (``scan_clk``)
      - fast
-     - 0.769 to 1.077
-     - 0.307
-     - 0.895
-     - 0.563 to 0.749
-
-These figures come from the view sessions, which leave the driver of
-the clock pin to the chip. The sign-off times the block on its own
-extraction and with the SDC's ``sg13g2_buf_4`` on every input, the
-clock pins included, and finds mean arrivals of ``clk`` of 2.192,
-1.407 and 0.949 ns at the three corners, 15 to 38 ps later. Its port
-registers are clocked within 0.160 ns of that mean at the slow corner,
-against 0.5 ns allowed.
+     - 0.788 to 1.165
+     - 0.378
+     - 0.887
+     - 0.530 to 0.729
 
 Port budgets
 ------------
@@ -356,7 +384,8 @@ by the reference in the clock table above.
 The delay from ``pix_valid`` and ``pix_data`` to ``pix_ready`` is
 given below for func, on the flat block and on the model
 (``reports/views.txt``). The longest path starts at ``pix_data`` and
-the shortest at ``pix_valid``. The shift views agree within 0.1 ps.
+the shortest at ``pix_valid``. The shift views give the same path
+within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -367,20 +396,20 @@ the shortest at ``pix_valid``. The shift views agree within 0.1 ps.
      - shortest, block (ns)
      - shortest, model (ns)
    * - slow
-     - 0.966
-     - 0.970
-     - 0.540
-     - 0.540
+     - 1.087
+     - 1.090
+     - 0.578
+     - 0.578
    * - typ
-     - 0.602
-     - 0.604
-     - 0.337
-     - 0.337
+     - 0.674
+     - 0.676
+     - 0.360
+     - 0.361
    * - fast
-     - 0.389
-     - 0.391
-     - 0.228
-     - 0.228
+     - 0.439
+     - 0.441
+     - 0.244
+     - 0.244
 
 Your source of ``pix_valid`` and ``pix_data`` and your receiver of
 ``pix_ready`` therefore share one cycle with this path. Keep each side
@@ -388,7 +417,7 @@ within its budget of 3.5 ns. Your source must drive its pins within
 3.5 ns of the reference edge, and your receiver may take at most 3.5 ns
 from ``pix_ready`` to its register, setup included. With both budgets
 used in full, the sign-off meets the path, and no path of the block
-has less than 0.129 ns to spare in func at the slow corner.
+has less than 0.151 ns to spare in func at the slow corner.
 
 Outputs are loaded with 20 fF, and inputs are driven by an
 ``sg13g2_buf_4`` in the block's own timing. The timing models leave the
@@ -425,9 +454,9 @@ the east edge, and no chain inverts.
 
    * - chains
      - flip-flops each
-   * - 0, 3, 4, 6 and 7
+   * - 0, 2, 3, 5 and 6
      - 907
-   * - 1, 2 and 5
+   * - 1, 4 and 7
      - 906
 
 To shift, hold ``test_mode`` and ``scan_en`` high and ``rst_n`` high,
@@ -437,6 +466,16 @@ scan input and opens every clock gate. The SRAMs see clock edges while
 shifting but never an access. In functional operation ``test_mode``
 and ``scan_en`` are static and must be low. ``make scan-shift``
 flushes every chain on the final netlist.
+
+The 48 spare flip-flops are not in the chains. Their clock, reset and
+data pins are tied low, except those of the two that release 1.5.1
+uses (``spare_16_flop`` holds ``DROP_DISABLE`` and ``spare_23_flop``
+its strip copy). These two are clocked while shifting, since their
+clock gates open with ``scan_en``, so after a load they hold values from
+one and two shifts back. Response bit 40 (``u_front.u_ingress.resp_data[40]``)
+and the four queued drop bits (``u_back.u_tiles.u_records.g_entry[0..3].data[0]``)
+capture from them: model the two flip-flops in your patterns or mask
+those five captures.
 
 Memory test
 -----------
@@ -460,7 +499,7 @@ Every SRAM is accessed every other cycle during the test, which is the
 heaviest load of the block. The test draws more than full load: its
 memories take four times their full-load power, while the cells, with
 the pipeline standing still, take a quarter of theirs. Budget the
-chip's supply for 43.4 mW while the test runs, and for 38.3 mW at
+chip's supply for 43.5 mW while the test runs, and for 37.7 mW at
 full load.
 
 .. list-table::
@@ -470,23 +509,24 @@ full load.
      - memory test
      - full load
    * - total power (mW)
-     - 43.44
-     - 38.27
+     - 43.46
+     - 37.73
    * - SRAMs (mW)
      - 35.77
      - 8.80
    * - cells (mW)
-     - 7.67
-     - 29.47
+     - 7.70
+     - 28.93
    * - worst drop, ``VDD`` (mV)
-     - 2.36, 0.39 of full load's
-     - 5.98
+     - 3.37, 0.56 of full load's
+     - 6.02
    * - worst drop, ``VSS`` (mV)
-     - 2.30, 0.36 of full load's
-     - 6.39
+     - 2.17, 0.35 of full load's
+     - 6.14
 
 The test's worst drop lies beside the clock entry on the west edge,
-near y = 714 um, and full load's on the east edge near y = 330 um. The
+near y = 707 um, and full load's in the east strip near the south-east
+SRAM. The
 SRAMs draw their current at their supply bars, which the Metal5 straps
 over them join to the TopMetal1 straps close by, so the test drops far
 less than full load although it draws more. Its power comes from the
@@ -517,28 +557,28 @@ to cell power, with the SRAMs left out.
      - clock network (mW)
      - cells against full load
    * - full load (``workload``)
-     - 38.27
-     - 29.47
+     - 37.73
+     - 28.93
      - 8.80
-     - 6.95
+     - 6.93
      -
    * - idle
-     - 1.245
-     - 1.242
+     - 1.164
+     - 1.160
      - 0.003
-     - 1.085
-     - 4.2% (at most 15%)
+     - 1.003
+     - 4.0% (at most 15%)
    * - 512-pixel window
-     - 10.92
-     - 8.65
+     - 10.71
+     - 8.44
      - 2.27
-     - 2.61
-     - 29.4% (at most 45%)
+     - 2.54
+     - 29.2% (at most 45%)
    * - memory test
-     - 43.44
-     - 7.67
+     - 43.46
+     - 7.70
      - 35.77
-     - 3.09
+     - 3.17
      -
 
 In idle every root gate is closed, and the clock network up to them is
@@ -576,21 +616,21 @@ How the views are built and checked
        to ``pix_ready`` on a line of its own, timed on the flat block
        and again on the model in a top that holds only the abstract and
        the model, with the same SDC and the same parasitics. They must
-       agree within 10 ps, and agreed within 6.7 ps (the path within
-       3.4 ps).
+       agree within 10 ps, and agreed within 5.4 ps (the path within
+       3.0 ps).
    * - netlist
      - the final layout
      - eight chains traced from ``scan_out`` back to ``scan_in``, all
-       7,253 scan flip-flops on them
+       7,253 scan flip-flops on them, the 48 spare flip-flops left out
    * - parasitics
      - the flow's last extraction, with the platform's rules and the
        kit's cut resistances, as the sign-off extracts, with each
        corner's scale folded into the values
-     - the sign-off's parasitics check finds every one of the 48,473
+     - the sign-off's parasitics check finds every one of the 48,757
        loaded nets annotated in its own extraction of the same layout
    * - constraints
      - the block's SDC of each mode, as the sign-off reads it
-     - the sign-off's sdc, constrained and exceptions checks (run 31)
+     - the sign-off's sdc, constrained and exceptions checks (run 35)
 
 The three parasitics files hold one extraction. The flow writes the
 slow and fast corners as the typical extraction with the corner's scale
@@ -599,23 +639,30 @@ extraction does. ``scripts/spef_units.py`` folds that scale into every
 capacitance and writes ``*C_UNIT 1 PF``, so any reader takes the files
 as they are. It checks that the total it writes is the scale times what
 it read, and reports the totals in ``reports/spef_CORNER.txt``. They are
-757.5 pF at the slow corner, 676.4 pF typical and 595.2 pF fast. The
-slow total is 2.3% more than the 740.6 pF of the sign-off's own
+727.9 pF at the slow corner, 649.9 pF typical and 571.9 pF fast. The
+slow total is 2.3% more than the 711.2 pF of the sign-off's own
 extraction, which uses another extraction engine.
 
 Open points
 -----------
 
-The whole sign-off of this layout (run 31) passes every check, DRC and
-LVS with the kit's decks included, and every own check of the project,
-with a setup slack of 0.129 ns in func at the slow corner and a hold
-slack of 0.088 ns in func (0.100 ns in shift) at the fast corner. Its one open
-item is the cleaned-latency goal of ``test=classifier`` (99 cycles
-against 64), which that run's register beats between the pixels a code
-depends on cause (see the project's open items). The starting
-utilization of the frozen outline is 54.7%, which meets the 56% target.
+The whole sign-off of this layout (run 35) passes every check, DRC and
+LVS with the kit's decks and the frozen check of the change included,
+and every own check of the project, with a setup slack of 0.151 ns in
+func at the slow corner and a hold slack of 0.085 ns in func (0.099 ns
+in shift) at the fast corner. Two items are open. The cleaned-latency
+goal of ``test=classifier`` (99 cycles against 64) is caused by that
+run's register beats between the pixels a code depends on (see the
+project's open items). The mutant score of the change's sign-off is 25
+of 30 against 85%, because its draw holds a ``DROP_DISABLE`` register
+that is never reset, which no reset that the testbench drives tells
+apart: every such reset opens the clock gates while the write data is
+cleared, so the register loads 0 within the reset. The starting
+utilization of the frozen outline is 55.4% with the spare cells, which
+meets the 56% target.
 
 Release 1.0 holds fault R2 of the design review, in which the second
 pixel of a line that follows a COEF_COMMIT and classifier writes waits
 four cycles longer than the interface document allows. Releases 1.1,
-1.2, 1.2.1, 1.3 and 1.4 are free of it, because commit 02950b7 fixes it.
+1.2, 1.2.1, 1.3, 1.4, 1.5 and 1.5.1 are free of it, because commit
+02950b7 fixes it.

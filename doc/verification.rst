@@ -552,11 +552,18 @@ written anew from the changed model. The twelve runs stay twelve:
    * - ``idle``, ``config``, ``reset``
      - ID reads 0x5C5C0106, and the four-state reset check expects it
 
-The reset case is there because a mutant that never resets
-``drop_disable`` survived the first draw: the reset opens every clock
-gate before it resets the block, so the register loaded the beat
-register's write data, which was 0. With the bit in the last beat the
-mutant fails ``test=reset``. ``make eco-bench``, part of ``make ci``,
+The reset case came from a mutant of the change's draw that never
+resets ``drop_disable``. It catches a register that holds its value
+through the reset, as a copy of the RTL that keeps the bit in reset
+showed. The sign-off's mutant still survives, because it drops the
+reset and leaves the register clocked: every reset opens the clock
+gates while it clears the write-data register, so the register loads 0
+on an edge within the reset (edge ``e5`` of the shortest reset, and the
+``scan_clk`` edges that the bench runs through a test-mode reset). A
+test-mode reset with no ``scan_clk`` edge would tell it apart, but the
+``TEST_RESET`` command always runs ``scan_clk`` and no such case was
+written. It is listed as open, and the change's mutant score is 25 of
+30 against 85%. ``make eco-bench``, part of ``make ci``,
 runs the sign-off's design and bench checks on the copy, and the
 changed bench fails ``idle``, ``config``, ``reset`` (ID) and ``strips``
 (tile record 41) on release 1.5's RTL.

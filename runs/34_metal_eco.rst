@@ -50,8 +50,10 @@ The plan found the registers by name and the address hit of
      - revision 1
      - the one load of the tie-low moved to the tie-high
 
-The stage moved 23 pins and routed 21 nets again (the router touched
-30), with no routing violation and no antenna violation:
+The stage moved 23 pins and routed 21 nets again (the sign-off counts
+30 rerouted nets on this trial and 32 on the final layout of run 35,
+whose resets come from other branches), with no routing violation and
+no antenna violation:
 
 ::
 
@@ -82,13 +84,15 @@ failed two:
 The new flip-flops had taken their reset from the nets of the threshold
 registers, which already drove eight loads. The stage now takes a
 flip-flop's reset from the nearest branch of the same buffer tree with
-room, and fails on any changed net over eight loads. The mutant
-survived because the reset opens every clock gate before it resets the
-block, so the register loaded the beat register's write data, which
-was 0; ``test=reset`` of the changed bench now writes the bit in the
-last beat before the reset (see the verification guide, section
-Release 1.5.1). The changed copy's four-state reset check also expected
-the old ID, and expects revision 1 now.
+room, and fails on any changed net over eight loads. For the mutant,
+``test=reset`` of the changed bench now writes the bit in the last beat
+before a reset, which catches a register that holds its value through
+the reset. The sign-off's mutant is another one: it drops the reset and
+leaves the register clocked, and every reset that the bench drives
+opens the clock gates while it clears the write data, so it loads 0
+within the reset and still survives in run 35 (listed as open). The
+changed copy's four-state reset check also expected the old ID, and
+expects revision 1 now.
 
 Timing of the change
 --------------------
