@@ -1,6 +1,6 @@
 # Release 1.5.1: the drop-disable change, made in metal alone on release 1.5
 
-.PHONY: eco-tree eco-synth eco-layout eco-bench eco-signoff
+.PHONY: eco-tree eco-synth eco-layout eco-bench eco-signoff eco-scripts
 
 # Patches in the order that they apply: RTL, reference model, testbench
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/bench.patch)
@@ -41,6 +41,7 @@ $(ECO_FLOW)/final.def: $(FLOW)/final.def $(ECO_FLOW)/eco_plan.tcl $(call stamp,f
 	cp $(foreach stage,1_floorplan 2_scan 3_grid 4_place 5_cts 6_route 7_eco_func 8_eco_shift,$(FLOW)/$(stage).log) $(ECO_FLOW)/
 	FLOW_OUT=$(ECO_FLOW) ECO_BASE=$(FLOW) ECO_PLAN=$(ECO_FLOW)/eco_plan.tcl FLOW_SDC=$(SDC_FLOW) FLOW_THREADS=$(THREADS) \
 	  $(ROUTER) flow/eco_metal.tcl 2>&1 | tee $(ECO_FLOW)/eco_metal.log
+	cd $(ECO_TREE) && sha256sum build/flow/final.def > build/flow/final.def.sha
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def $(call stamp,flow/def2gds.py)
 	$(PYTHON_EXE) flow/def2gds.py $(ECO_FLOW)/final.def $@
@@ -55,13 +56,21 @@ eco-bench: eco-tree
 
 # Sign-off of the changed layout, and every own check on it, in the copy
 # The copy's flow rules would build a layout of their own, so the changed
-# layout's files are marked as up to date.
-ECO_SIGNOFF_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) -o build/flow/final.def -o build/flow/final.gds \
-	-o build/synth/stowe_csc.v SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_PREREQ= FLOORPLAN_DEF=build/flow/final.def \
+# layout's files are marked as up to date, in every make below too, and
+# the layout's checksum must be the one that the change wrote.
+ECO_OLD_FILES := build/flow/final.def build/flow/final.gds build/flow/final.odb build/synth/stowe_csc.v
+ECO_SIGNOFF_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) $(addprefix -o ,$(ECO_OLD_FILES)) \
+	SIGNOFF_OLD_FILES="$(ECO_OLD_FILES)" SIGNOFF_CONFIG=$(ECO_CONFIG) FLOORPLAN_PREREQ= FLOORPLAN_DEF=build/flow/final.def \
 	START_DEF=build/base/2_scan.def CLOCK_ENTRY_FINAL_LOG=eco_metal THREADS=$(THREADS)
 eco-signoff: eco-synth eco-layout
 	signoff run $(ECO_CONFIG) --only lock --out $(BUILD)/signoff-eco-lock
-	$(ECO_SIGNOFF_MAKE) signoff-checks SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+	status=0; $(ECO_SIGNOFF_MAKE) signoff-checks SIGNOFF_ARGS="$(SIGNOFF_ARGS)" || status=$$?; \
+	  cd $(ECO_TREE) && sha256sum -c build/flow/final.def.sha; exit $$status
+
+# The own checks alone on the changed layout
+eco-scripts: eco-synth eco-layout
+	status=0; $(ECO_SIGNOFF_MAKE) signoff-scripts || status=$$?; \
+	  cd $(ECO_TREE) && sha256sum -c build/flow/final.def.sha; exit $$status
 
 # Hand-off package of release 1.5.1, from the changed layout
 # The copy has no history of its own, so the commit is this checkout's.

@@ -1,6 +1,6 @@
 # Hand-off package, views and the whole sign-off
 
-.PHONY: handoff package views signoff signoff-checks signoff-summary-fails power-runs power-breakdown macro-power macro-power-settings macro-power-fails power-ratios power-ratios-fails check-lef check-lef-fails \
+.PHONY: handoff package views signoff signoff-checks signoff-scripts signoff-summary-fails power-runs power-breakdown macro-power macro-power-settings macro-power-fails power-ratios power-ratios-fails check-lef check-lef-fails \
 	check-gds check-gds-fails spef-units-fails compare-views-fails manifest-fails picture placement-picture check-clock-entry check-clock-entry-fails
 
 # Refuse a layout folder apart from the build folder
@@ -337,7 +337,10 @@ SIGNOFF_LOGS ?= $(BUILD)/signoff-logs
 SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS := power-runs macro-power macro-power-fails power-ratios check-gating check-floorplan check-tm2 check-antenna ir-map scan-shift reset-x bist-kit report-clock \
 	gate-activity port-registers check-clock-entry
-SIGNOFF_MAKE = $(MAKE) --no-print-directory HANDOFF_FLOW=$(FLOW) NETLIST=$(FLOW)/final.def GDS=$(FLOW)/final.gds \
+# Files that the checks' own make must take as built: make passes no -o
+# to a sub-make, so a layout made outside the flow's rules is named here
+SIGNOFF_OLD_FILES ?=
+SIGNOFF_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(SIGNOFF_OLD_FILES)) HANDOFF_FLOW=$(FLOW) NETLIST=$(FLOW)/final.def GDS=$(FLOW)/final.gds \
 	IR_DIR=$(SIGNOFF_OUT)/ir IR_DEF=$(FLOW)/final.def DEF=$(FLOW)/final.def NETSIM_DIR=$(BUILD)/netsim CLOCK_STAGE=final \
 	ACTIVITY_IDLE=$(BUILD)/signoff-power-idle ACTIVITY_WINDOW=$(BUILD)/signoff-power-window ACTIVITY_LAYOUT=$(FLOW)/final.def \
 	PORT_SIGNOFF=$(SIGNOFF_OUT) PORT_DEF=$(FLOW)/final.def CLOCK_ENTRY_LOGS=$(FLOW)
@@ -361,6 +364,11 @@ signoff-checks:
 	@echo "signoff: the sign-off command on $(SIGNOFF_JOBS) cores, log in $(SIGNOFF_LOGS)/signoff.log"
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log \
 	  || status=$$?; echo $$status > $(SIGNOFF_LOGS)/signoff.status
+	@$(MAKE) --no-print-directory signoff-scripts
+
+# Every own check on the layout, after the sign-off command
+signoff-scripts:
+	@mkdir -p $(SIGNOFF_LOGS)
 	@for target in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: make $$target, log in $(SIGNOFF_LOGS)/$$target.log"; \
 	  start=$$(date +%s); status=0; \
