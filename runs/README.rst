@@ -307,3 +307,39 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,150,730
+   * - :doc:`33 <33_spare_cells>`
+     - 75e5b4c, 3a3f879
+     - GDS of release 1.5 with the spare cells; power runs
+     - 0.059 (as routed)
+     - 0
+     - 0.090
+     - none
+     - 0
+     - 2,163,225
+   * - :doc:`34 <34_metal_eco>`
+     - 3189ec8, 49b11b9, a2161fd
+     - the change in metal alone, partial and whole sign-off
+     - 0.057 (as routed)
+     - 0
+     - 0.090
+     - none
+     - 0
+     - 2,163,225
+   * - :doc:`35 <35_signoff>`
+     - cc8c58e
+     - GDS, whole sign-off and own checks of releases 1.5 and 1.5.1
+     - 0.151
+     - 0
+     - 0.085
+     - none
+     - 0, 0
+     - 2,163,225
+   * - :doc:`36 <36_release>`
+     - e8064b1
+     - hand-off of release 1.5.1
+     - 0.151
+     - 0
+     - 0.085
+     - none
+     - 0, 0
+     - 2,163,225
