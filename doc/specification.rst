@@ -726,7 +726,7 @@ asynchronous input, and holds a known value in four-state simulation.
 Spare flip-flops stay out of the scan chains, which keep eight chains
 of 906 and 907 flip-flops. A flip-flop that a change takes into use is
 connected to the clock, reset and data nets of its new function and is
-not scanned.
+not scanned (release 1.5.1 uses two, see Changes in metal alone).
 
 A group stands at each 200 um pitch of every column of free rows and
 in each channel between the macro rows, 48 groups in all: 7 in the west
