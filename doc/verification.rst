@@ -548,22 +548,44 @@ written anew from the changed model. The twelve runs stay twelve:
      - the register sweep reads back bits 8:0 of ``DROP_THRESHOLD``
    * - ``reset``
      - ``DROP_DISABLE`` written in the last beat before the mid-line
-       reset, and read back as 0 after it
+       reset, and read back as 0 after it; after the test-mode reset,
+       ``DROP_DISABLE`` written again, a second test-mode reset with
+       ``scan_clk`` stopped, and ``DROP_THRESHOLD`` read back as 0x080
    * - ``idle``, ``config``, ``reset``
      - ID reads 0x5C5C0106, and the four-state reset check expects it
 
-The reset case came from a mutant of the change's draw that never
-resets ``drop_disable``. It catches a register that holds its value
-through the reset, as a copy of the RTL that keeps the bit in reset
-showed. The sign-off's mutant still survives, because it drops the
-reset and leaves the register clocked: every reset opens the clock
-gates while it clears the write-data register, so the register loads 0
-on an edge within the reset (edge ``e5`` of the shortest reset, and the
-``scan_clk`` edges that the bench runs through a test-mode reset). A
-test-mode reset with no ``scan_clk`` edge would tell it apart, but the
-``TEST_RESET`` command always runs ``scan_clk`` and no such case was
-written. It is listed as open, and the change's mutant score is 25 of
-30 against 85%. ``make eco-bench``, part of ``make ci``,
+The two reset cases came from a mutant of the change's draw that never
+resets ``drop_disable``. The first catches a register that holds its
+value through the reset, as a copy of the RTL that keeps the bit in
+reset showed. The sign-off's mutant drops the reset and leaves the
+register clocked, and every reset with clock edges opens the clock
+gates while it clears the write-data register, so such a register
+loads 0 on an edge within the reset (edge ``e5`` of the shortest
+reset, and the ``scan_clk`` edges of a ``TEST_RESET``). The change's
+bench therefore adds a command:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - arg
+     - bits 71:64
+   * - 22
+     - ``TEST_RESET_STOPPED``: as ``TEST_RESET``, but ``scan_clk``
+       stays low for bits 71:64 periods of 50 ns while ``rst_n`` is
+       low, with the handshake outputs low at the end of each; a
+       command of no period fails the run
+     - wait
+     - periods
+
+In test mode the interface document has ``rst_n`` act directly, so the
+reset alone must clear every register. A copy of the changed RTL whose
+``drop_disable`` has no reset and is still clocked fails ``test=reset``
+at the read-back (0x180 against 0x080), and a case of no period fails
+the command's check.
+
+``make eco-bench``, part of ``make ci``,
 runs the sign-off's design and bench checks on the copy, and the
 changed bench fails ``idle``, ``config``, ``reset`` (ID) and ``strips``
 (tile record 41) on release 1.5's RTL.

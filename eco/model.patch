@@ -1,8 +1,33 @@
-Release 1.5.1: DROP_DISABLE in DROP_THRESHOLD bit 8 and metal revision 1 in the reference model and the cases
+Release 1.5.1: DROP_DISABLE in DROP_THRESHOLD bit 8 and metal revision 1 in the reference model and the cases, with a test-mode reset on a stopped scan_clk after DROP_DISABLE is set
 
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -767,6 +767,11 @@
+@@ -18,7 +18,7 @@
+ 
+ BEAT, BEAT_AT = 0x01, 0x02
+ CLS_READY, TILE_READY = 0x10, 0x11
+-RESET, TEST_RESET = 0x20, 0x21
++RESET, TEST_RESET, TEST_RESET_STOPPED = 0x20, 0x21, 0x22
+ WAIT, DRAIN, MARK = 0x30, 0x31, 0x32
+ END = 0xFF
+ 
+@@ -166,9 +166,12 @@
+         self.morphology_free = self.pixel_hold = self.now
+         self.last_pixel = self.last_read = -100
+ 
+-    def test_reset(self, beat, wait=0, pulse=6):
+-        """Reset through the test-mode bypass, with beat presented across the release."""
+-        self._command(TEST_RESET, wait, pulse, beat)
++    def test_reset(self, beat, wait=0, pulse=6, stopped=False):
++        """Reset through the test-mode bypass, with beat presented across the release.
++
++        With stopped, scan_clk stands still for pulse periods while rst_n is low.
++        """
++        self._command(TEST_RESET_STOPPED if stopped else TEST_RESET, wait, pulse, beat)
+         low = max(self.now, self.accepted + wait)
+         self.model.reset(low)
+         index = self.model.beat(beat)
+@@ -767,6 +770,11 @@
      run.line(64, reads={30: [(stowe.ID, 0)]})
      run.line(64)
      run.line(30, eol=False)
@@ -14,7 +39,20 @@ Release 1.5.1: DROP_DISABLE in DROP_THRESHOLD bit 8 and metal revision 1 in the 
      run.reset(wait=3, pulse=4)
  
      # Write in the first cycle after release
-@@ -997,6 +1002,25 @@
+@@ -805,6 +813,12 @@
+     run.reset(wait=20, pulse=4)
+     run.ignored()
+     run.test_reset(stowe.KIND_IGNORED << 48, wait=20)
++
++    # Disable drop, then reset through the bypass with scan_clk stopped, so
++    # that only the reset itself can clear the bit
++    run.write(stowe.DROP_THRESHOLD, stowe.DROP_DISABLE | 0x80)
++    run.test_reset(stowe.KIND_IGNORED << 48, wait=20, pulse=2, stopped=True)
++    run.read(stowe.DROP_THRESHOLD)
+     run.configure(scenes.default_registers(hidden_units))
+     run.write(stowe.WIN_WIDTH, 64)
+     run.strip(2, 64)
+@@ -997,6 +1011,25 @@
      run.line(520)
      run.line(520, eos=True)
  
