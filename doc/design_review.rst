@@ -823,7 +823,9 @@ of the strip's copy failed four records.
        and have their scan enable and input tied low.
      - none
      - No fault.
-     - ``test=reset``; ``make reset-x`` on the changed layout
+     - ``test=reset`` (the bit written before a functional reset, and
+       before a test-mode reset with ``scan_clk`` stopped); ``make
+       reset-x`` on the changed layout
    * - E7
      - Revision bit 0: the tie-low net had one load, now on the
        tie-high's net, which had none.

@@ -12,9 +12,10 @@ document.
 This is release 1.5.1: the layout of release 1.5 with one change made
 in the metal layers alone. Every figure below comes from the changed
 layout (DEF sha256 6983983e...), built by ``make signoff`` from a clean
-checkout of commit cc8c58e (run 35 in the layout runs) and measured on
-it by the sign-off's checks and by ``make handoff``, which built the
-package from a second clean checkout of commit e8064b1 with the same
+checkout of commit cc8c58e (run 35 in the layout runs) and again from
+one of commit d0ef266 (run 37, the same layout and figures), and
+measured on it by the sign-off's checks and by ``make handoff``, which
+built the package from a clean checkout of commit e8064b1 with the same
 layout, byte for byte in its DEF (run 36). The manifest names the
 layout and the commit of every file.
 
@@ -646,18 +647,15 @@ extraction, which uses another extraction engine.
 Open points
 -----------
 
-The whole sign-off of this layout (run 35) passes every check, DRC and
-LVS with the kit's decks and the frozen check of the change included,
-and every own check of the project, with a setup slack of 0.151 ns in
-func at the slow corner and a hold slack of 0.085 ns in func (0.099 ns
-in shift) at the fast corner. Two items are open. The cleaned-latency
-goal of ``test=classifier`` (99 cycles against 64) is caused by that
-run's register beats between the pixels a code depends on (see the
-project's open items). The mutant score of the change's sign-off is 25
-of 30 against 85%, because its draw holds a ``DROP_DISABLE`` register
-that is never reset, which no reset that the testbench drives tells
-apart: every such reset opens the clock gates while the write data is
-cleared, so the register loads 0 within the reset. The starting
+The whole sign-off of this layout (run 37) passes every check but one
+goal, DRC and
+LVS with the kit's decks, the frozen check of the change and a mutant
+score of 26 of 30 included, and every own check of the project, with a
+setup slack of 0.151 ns in func at the slow corner and a hold slack of
+0.085 ns in func (0.099 ns in shift) at the fast corner. One item is
+open: the cleaned-latency goal of ``test=classifier`` (99 cycles
+against 64), caused by that run's register beats between the pixels a
+code depends on (see the project's open items). The starting
 utilization of the frozen outline is 55.4% with the spare cells, which
 meets the 56% target.
 

@@ -343,3 +343,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,163,225
+   * - :doc:`37 <37_signoff>`
+     - d0ef266
+     - GDS, whole sign-off and own checks of releases 1.5 and 1.5.1
+     - 0.151
+     - 0
+     - 0.085
+     - none
+     - 0, 0
+     - 2,163,225
