@@ -648,14 +648,13 @@ Open points
 -----------
 
 The whole sign-off of this layout (run 37) passes every check but one
-goal, DRC and
-LVS with the kit's decks, the frozen check of the change and a mutant
-score of 26 of 30 included, and every own check of the project, with a
-setup slack of 0.151 ns in func at the slow corner and a hold slack of
-0.085 ns in func (0.099 ns in shift) at the fast corner. One item is
-open: the cleaned-latency goal of ``test=classifier`` (99 cycles
-against 64), caused by that run's register beats between the pixels a
-code depends on (see the project's open items). The starting
+goal, DRC and LVS with the kit's decks, the frozen check of the change
+and a mutant score of 26 of 30 included, and every own check of the
+project, with a setup slack of 0.151 ns in func at the slow corner and a
+hold slack of 0.085 ns in func (0.099 ns in shift) at the fast corner.
+One item is open: the cleaned-latency goal of ``test=classifier`` (99
+cycles against 64), caused by that run's register beats between the
+pixels a code depends on (see the project's open items). The starting
 utilization of the frozen outline is 55.4% with the spare cells, which
 meets the 56% target.
 
