@@ -9,15 +9,17 @@ supply, clock, time and test it in the chip. The ports and the
 behaviour behind them are described in the Stowe-CSC interface
 document.
 
-This is release 1.5.1: the layout of release 1.5 with one change made
-in the metal layers alone. Every figure below comes from the changed
-layout (DEF sha256 6983983e...), built by ``make signoff`` from a clean
+This is release 1.5.1: the layout of release 1.5 with one change made in
+the metal layers alone. Every figure below comes from the changed layout
+(DEF sha256 6983983e...), built by ``make signoff`` from a clean
 checkout of commit cc8c58e (run 35 in the layout runs) and again from
 one of commit d0ef266 (run 37, the same layout and figures), and
 measured on it by the sign-off's checks and by ``make handoff``, which
-built the package from a clean checkout of commit e8064b1 with the same
-layout, byte for byte in its DEF (run 36). The manifest names the
-layout and the commit of every file.
+built the package from a clean checkout of commit d0ef266 with the same
+layout, byte for byte in its DEF (run 38, whose files equal those of run
+36 at commit e8064b1 but for the commit named, the power runs' times and
+bench checksum, and the GDS date records). The manifest names the layout
+and the commit of every file.
 
 Release 1.5 carries 48 groups of spare cells and an 8-bit metal
 revision, so that a later fix can be made without new base masks (the

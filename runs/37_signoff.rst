@@ -116,11 +116,6 @@ the same:
      - 26 of 30, 18 of 20
      - 26 of 30, 18 of 20
 
-Not run: the release sign-off (``--release``) of either layout. The
-package of run 36 (commit e8064b1) was not built again: it is made from
-the same changed layout. The commits since e8064b1 change documents,
-the pending file, the placement picture's script, the make rules that
-run the change's own checks (4cc8858) and the change's ``test=reset``
-case and bench commands; no file of the package is made from them (its
-power reports come from the ``workload``, ``idle``, ``window`` and
-``bist`` runs).
+Not run: the release sign-off (``--release``) of either layout, whose
+bars fail on the open goal. Run 38 built the package of release 1.5.1
+at the same commit.

@@ -352,3 +352,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,163,225
+   * - :doc:`38 <38_release>`
+     - d0ef266
+     - hand-off of release 1.5.1 at the signed-off commit
+     - 0.151
+     - 0
+     - 0.085
+     - none
+     - 0, 0
+     - 2,163,225
