@@ -437,12 +437,14 @@ present, or take the reference of their budgets from the clock table.
 Reset
 -----
 
-``rst_n`` is asynchronous to the block and is sampled by a chain of
-four flip-flops on ``clk``, of which the first two are the
-synchronizer. Hold it low for at least four cycles of ``clk``, because
-a shorter pulse is not guaranteed to reset the block. The Stowe-CSC
-interface document, section Reset, gives the edges at which the
-outputs fall and rise. In scan shift the chain is bypassed and
+``rst_n`` is asynchronous to the block and is sampled by a chain of four
+flip-flops on ``clk``, of which the first two are the synchronizer. Hold
+it low for at least four cycles of ``clk``, because a shorter pulse is
+not guaranteed to reset the block. The Stowe-CSC interface document,
+section Reset, gives the edges at which the outputs fall and rise.
+``clk`` must run while ``rst_n`` is low. From power-up until ``e3`` of
+the first reset the handshake outputs are undefined, so the neighbours
+must not transfer before then. In scan shift the chain is bypassed and
 ``rst_n`` acts directly, so hold it high while shifting.
 
 Scan
@@ -484,12 +486,15 @@ Memory test
 -----------
 
 Write 1 to BIST_CTRL (address 0x0110) bit 0 to start the memory test.
-The write waits until the pipeline, the morphology and the outputs are
-idle, and is then accepted. If a strip is open the test is refused,
-BIST_STATUS (0x0111) bits 1:0 read 3 and nothing else changes. End the
-strip with eos or CONTROL bit 0 and write again.
+With no strip open, the write waits until the pipeline, the morphology
+and the outputs are idle, and is then accepted. A start written inside
+an open strip is accepted as a write to CONTROL, WIN_START, WIN_WIDTH,
+COEF_COMMIT or COEF_READ_ADDR is (see the interface document, When
+settings take effect), and is refused. BIST_STATUS (0x0111) bits 1:0
+then read 3 and nothing else changes. End the strip with eos or CONTROL
+bit 0 and write again.
 
-Otherwise the test runs March C- on all ten SRAMs at once, with
+The test runs March C- on all ten SRAMs at once, with
 ``pix_ready`` low throughout. A read of BIST_STATUS sent after the start
 is accepted once the test has ended, and bits 1:0 then read 2. Bit 2 is
 high when every SRAM passed, and bits 12:3 hold the fail flags of

@@ -391,7 +391,9 @@ every register. All registers take their reset value on every reset.
      - STATUS
      - R
      - 0
-     - bit 0 strip open, bit 1 line open
+     - bit 0 strip open, bit 1 line open (a line without eol stays open
+       after its ``W``-th pixel until the next sol, strip start or
+       CONTROL bit 0)
    * - 0x0004
      - WIN_START
      - RW
@@ -587,29 +589,35 @@ bits unchanged, which injects errors.
 Every pixel accepted after a commit uses the new word, including pixels
 of the next two columns whose words had already been read ahead. The
 block refetches such words before it accepts the next pixel, so
-``pix_ready`` can stay low for up to ten cycles after a commit, a
-window write, a memory test or the first beat after reset. The read
-ahead wraps from the last column of the window to column ``S``, so full
-lines cost no cycles whether they carry eol or not. A line restarted in
-the middle costs the same wait on its next sol. Such waits come before
-acceptance and never add to latency.
+``pix_ready`` can stay low for up to ten cycles after a commit, a window
+write, a memory test or the edge at which the block leaves reset. The
+read ahead wraps from the last column of the window to column ``S``, so
+full lines cost no cycles whether they carry eol or not. A line
+restarted in the middle costs the same wait on its next sol. Such waits
+come before acceptance and never add to latency.
 
 Memory test
 -----------
 
-A write of 1 to BIST_CTRL bit 0 waits until every earlier pixel and
-padding pixel has left the morphology, every tile record has been
-queued, every read response has left and no coefficient access is
-under way. It is then accepted. The test starts if no strip is open.
-Otherwise BIST_STATUS bits 1:0 become 3 (refused) and nothing else
-changes: end the strip with eos or CONTROL bit 0 and try again.
+With no strip open, a write of 1 to BIST_CTRL bit 0 waits until every
+earlier pixel and padding pixel has left the morphology, every tile
+record has been queued, every read response has left and no coefficient
+access is under way. It is then accepted and the test starts. A start
+written inside an open strip is accepted as a write to CONTROL,
+WIN_START, WIN_WIDTH, COEF_COMMIT or COEF_READ_ADDR is (see When
+settings take effect), also while a read response is held by
+``tile_ready``, and is refused. BIST_STATUS bits 1:0 then become 3
+(refused) and nothing else changes. End the strip with eos or CONTROL
+bit 0 and write again.
 
-While the test runs, ``pix_ready`` stays low. It takes about 10,300
-cycles. It runs March C- on all ten memories at once, at most one
-access to a memory every two cycles, and then sets BIST_STATUS to 2
-with bit 2 high if no fail flag is set. Every memory is accessed every
-other cycle, the heaviest memory load of the block (about 58 times the
-memory power of full load, 68% of its total power), so the test is
+While the test runs, ``pix_ready`` stays low. The next beat is accepted
+10,260 cycles after the start at the earliest, and a pixel can then wait
+for its words (see Coefficient words). The test runs March C- on all ten
+memories at once, at most one access to a memory every two cycles, and
+then sets BIST_STATUS to 2 with bit 2 high if no fail flag is set. Every
+memory is accessed every other cycle, which is the heaviest memory load
+of the block. The memories draw 35.8 mW in the test, about four times
+their 8.8 mW at full load and 82% of the block's 43.5 mW, so the test is
 meant for power-up, not during imaging. The test leaves every
 coefficient word at zero, which decodes as a double error, so every
 pixel gets the ECC error flag until its words are loaded again. The
@@ -629,6 +637,9 @@ it could write is cleared at ``e4``. The block leaves reset on the fourth edge
 at which ``rst_n`` is seen high, and the handshake outputs may rise
 from the edge after that. Hold ``rst_n`` low for at least four cycles
 of ``clk``. A shorter pulse is not guaranteed to reset the block.
+``clk`` must run while ``rst_n`` is low. From power-up until ``e3`` of
+the first reset the handshake outputs are undefined, so the neighbours
+must not transfer before then.
 
 A reset clears every register, every beat in flight and every queued
 output, and returns every register in the map to its reset value. The
@@ -647,11 +658,13 @@ Latency and throughput
 Pixels of in-order lines back to back are accepted at one every two
 cycles with no gap at line ends. The unfiltered code of a pixel leaves
 at most 16 cycles after the edge that accepted the pixel when
-``cls_ready`` is high.
+``cls_ready`` is high from 40 cycles before that edge until the code
+leaves.
 
 The cleaned code of pixel ``(r, c)`` depends on the pixels up to
 ``(r+3, c+3)``. In a strip of ``L`` lines of ``W`` pixels, with lines
-closed by eol, the strip closed by eos and both ready inputs high, it
+closed by eol, the strip closed by eos and both ready inputs high from
+64 cycles before the strip's first pixel until the code leaves, it
 leaves within these bounds:
 
 .. list-table::
@@ -684,9 +697,11 @@ those pixels delays the next one by its own cost:
      - cycles it adds
    * - write that takes two cycles (see When settings take effect)
      - 2
+   * - beat of kind 3
+     - 2
    * - run of ``n`` classifier writes (0x0010 to 0x008F)
      - ``n + 1`` (2 for one), and one more for each coefficient read
-       that the read-ahead issues during the run
+       that the read-ahead issues during the run (at most two)
    * - read
      - 2, or 6 right behind another read, or 10 right behind a write to
        ND_TEST to OUTPUT_BIAS (11 if that write was taken in a window)

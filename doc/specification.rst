@@ -861,7 +861,8 @@ acceptance of ``(r+3, W-1)``. For the last three rows of a strip of
 the code of ``(L-3+k, c)`` leaves ``24 + k (W+3) + c`` cycles after the
 acceptance of the strip's last pixel. The testbench runs measure
 exactly these figures. They hold for lines closed by eol, strips closed
-by eos and both ready inputs high.
+by eos and both ready inputs high from 64 cycles before the strip's
+first pixel until the code leaves.
 
 Pixels of one line are accepted two cycles apart, so with no other beat
 among them ``(r+3, c+3)`` is accepted 6 cycles after ``(r+3, c)``, and
