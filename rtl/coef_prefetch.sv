@@ -454,14 +454,27 @@ module coef_prefetch (
   // Check the request arbitration
   // A pixel taken in the cycle after an invalidation, or during a
   // read-back, would use a word read before the write or disturb the
-  // read-back word.
+  // read-back word. The invalidation is taken from a flop that the reset
+  // clears, so that the check never looks back across a reset.
+`ifndef SYNTHESIS
+  logic invalidate_last;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      invalidate_last <= 1'b0;
+    end else begin
+      invalidate_last <= invalidate;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge gclk_cal) disable iff (!rst_n)
       $onehot0({pixel_accept, sequencer_request, commit || readback}))
     else $error("coef_prefetch: two bank requests in one cycle");
   assert property (@(posedge clk_core) disable iff (!rst_n)
-      !(pixel_accept && ($past(invalidate) || readback_pending)))
+      !(pixel_accept && (invalidate_last || readback_pending)))
     else $error("coef_prefetch: pixel taken behind an invalidation or a read-back");
   /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

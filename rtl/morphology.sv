@@ -589,17 +589,34 @@ module morphology (
   assign morph_active = head_valid || phase != PHASE_WAIT || slot_valid || clean_valid || trail != 3'd0;
 
   // Check the read schedule
+  // The checks read a history that the reset clears, because the gates pass
+  // two edges before the reset acts and a read taken then is never captured.
+`ifndef SYNTHESIS
+  logic [3:0] class_read_history;
+  logic [3:0] mask_read_history;
+
+  always_ff @(posedge gclk_morph or negedge rst_n) begin
+    if (!rst_n) begin
+      class_read_history <= 4'd0;
+      mask_read_history  <= 4'd0;
+    end else begin
+      class_read_history <= {class_read_history[2:0], class_read};
+      mask_read_history  <= {mask_read_history[2:0], mask_read};
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge gclk_morph) disable iff (!rst_n) $past(class_read, 4) |-> class_rdata_valid)
+  assert property (@(posedge gclk_morph) disable iff (!rst_n) class_read_history[3] |-> class_rdata_valid)
     else $error("morphology: class word late");
-  assert property (@(posedge gclk_morph) disable iff (!rst_n) $past(mask_read, 4) |-> mask_rdata_valid)
+  assert property (@(posedge gclk_morph) disable iff (!rst_n) mask_read_history[3] |-> mask_rdata_valid)
     else $error("morphology: mask word late");
   assert property (@(posedge gclk_morph) disable iff (!rst_n)
-                   class_first && !bypass |-> !$past(class_read) && !$past(class_read, 2) && !$past(class_read, 3))
+                   class_first && !bypass |-> class_read_history[2:0] == 3'd0)
     else $error("morphology: class word used before its capture");
   assert property (@(posedge gclk_morph) disable iff (!rst_n)
-                   mask_first && !bypass |-> !$past(mask_read) && !$past(mask_read, 2) && !$past(mask_read, 3))
+                   mask_first && !bypass |-> mask_read_history[2:0] == 3'd0)
     else $error("morphology: mask word used before its capture");
   /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -198,15 +198,35 @@ module sram_256x32 (
   end
 
   // Check the access schedule
+  // The checks read a history that the reset clears, so that none looks
+  // back across a reset.
+`ifndef SYNTHESIS
+  logic [1:0] access_history;
+  logic [1:0] read_history;
+  logic       bist_en_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_history <= 2'd0;
+      read_history   <= 2'd0;
+      bist_en_last   <= 1'b0;
+    end else begin
+      access_history <= {access_history[0], access};
+      read_history   <= {read_history[0], ren || bist_ren};
+      bist_en_last   <= bist_en;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) access |=> !access)
     else $error("sram_256x32: access on two consecutive cycles");
-  assert property (@(posedge clk) disable iff (!rst_n) read_capture |-> $past(ren || bist_ren, 2) && !$past(access))
+  assert property (@(posedge clk) disable iff (!rst_n) read_capture |-> read_history[1] && !access_history[0])
     else $error("sram_256x32: capture not two edges after its access");
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(bist_en) |-> !access && !$past(access) && !$past(access, 2))
+  assert property (@(posedge clk) disable iff (!rst_n) bist_en != bist_en_last |-> !access && access_history == 2'd0)
     else $error("sram_256x32: access within two cycles before a change of A_BIST_EN");
-  assert property (@(posedge clk) disable iff (!rst_n) $changed(bist_en) |=> !access)
+  assert property (@(posedge clk) disable iff (!rst_n) bist_en != bist_en_last |=> !access)
     else $error("sram_256x32: access within two cycles after a change of A_BIST_EN");
   /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -148,15 +148,29 @@ module sram_512x64 (
   end
 
   // Check the access schedule
+  // The checks read a history that the reset clears, so that none looks
+  // back across a reset.
+`ifndef SYNTHESIS
+  logic [1:0] access_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_history <= 2'd0;
+    end else begin
+      access_history <= {access_history[0], access};
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   assert property (@(posedge clk) disable iff (!rst_n) access |=> !access)
     else $error("sram_512x64: access on two consecutive cycles");
-  assert property (@(posedge clk) disable iff (!rst_n) read_capture |-> $past(access, 2) && !$past(access))
+  assert property (@(posedge clk) disable iff (!rst_n) read_capture |-> access_history == 2'b10)
     else $error("sram_512x64: capture not two edges after its access");
-  assert property (@(posedge clk) disable iff (!rst_n) bist_mode != bist_en |-> !access && !$past(access))
+  assert property (@(posedge clk) disable iff (!rst_n) bist_mode != bist_en |-> !access && !access_history[0])
     else $error("sram_512x64: access before a change of A_BIST_EN");
   assert property (@(posedge clk) disable iff (!rst_n) bist_mode != bist_en |=> !access)
     else $error("sram_512x64: access after a change of A_BIST_EN");
   /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

@@ -138,10 +138,14 @@ module stowe_sram_core #(
   endfunction
 
   // Check the pin rules
-  // The kit allows no access in the cycle before or after a change of
-  // A_BIST_EN. The macro clock is gated, so the cycle is taken from the
-  // bench's period_ns. Pins are judged only once the first reset has had
-  // time to act, because gate-level runs start from random flip-flops.
+  // The kit's operation table makes every state of the unselected port a
+  // no-operation, so only that port's memory enable is judged, as an access
+  // that would be lost. Its read and write enables may still hold a request
+  // that a reset cut short. The kit allows no access in the cycle before or
+  // after a change of A_BIST_EN. The macro clock is gated, so the cycle is
+  // taken from the bench's period_ns. Pins are judged only once the first
+  // reset has had time to act, because gate-level runs start from random
+  // flip-flops.
   localparam int SETTLE_CYCLES = 8;
 
   real     period_ns;
@@ -167,12 +171,10 @@ module stowe_sram_core #(
     if ($realtime >= judge_from_ns) begin
       if (wen === 1'b1 && ren === 1'b1)
         pin_error($sformatf("read and write enables high together (A_BIST_EN %b)", A_BIST_EN));
-      if (A_BIST_EN === 1'b1 && (A_MEN === 1'b1 || A_WEN === 1'b1 || A_REN === 1'b1))
-        pin_error($sformatf("functional enable with the test port selected (A_MEN %b, A_WEN %b, A_REN %b)",
-                            A_MEN, A_WEN, A_REN));
-      if (A_BIST_EN === 1'b0 && (A_BIST_MEN === 1'b1 || A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1))
-        pin_error($sformatf("test enable with the function port selected (A_BIST_MEN %b, A_BIST_WEN %b, A_BIST_REN %b)",
-                            A_BIST_MEN, A_BIST_WEN, A_BIST_REN));
+      if (A_BIST_EN === 1'b1 && A_MEN === 1'b1)
+        pin_error($sformatf("functional access with the test port selected (A_MEN %b)", A_MEN));
+      if (A_BIST_EN === 1'b0 && A_BIST_MEN === 1'b1)
+        pin_error($sformatf("test access with the function port selected (A_BIST_MEN %b)", A_BIST_MEN));
       if ((A_MEN === 1'b1 || A_BIST_MEN === 1'b1) && $realtime - select_ns < 1.5 * period_ns)
         pin_error($sformatf("access in the cycle after A_BIST_EN changed at %0.3f ns", select_ns));
     end
