@@ -199,6 +199,27 @@ These checks have known limits:
   cell delays, as every run here is (RTL, and netlists without their
   timing).
 
+Assertions across a reset
+-------------------------
+
+The assertions that look back over clock edges (the morphology's
+line-buffer schedule, the memory wrappers' access schedule and the
+read-ahead's invalidation rule) read history flip-flops that the reset
+clears, outside synthesis. The clock gates pass two edges before the
+reset acts, so a history kept by ``$past`` would carry an access that
+the reset cut short into the first check after it. Each was seen to fail
+on a damaged copy, except for these three, which were not, and which
+share their history with a check that was:
+
+- ``morphology: class word used before its capture`` and ``mask word
+  late`` (seen: ``class word late`` with the class buffer's
+  ``rdata_valid`` held low, and ``mask word used before its capture``
+  with the mask read moved to position 7)
+- ``sram_256x32: access within two cycles before a change of
+  A_BIST_EN`` (seen: the same wrapper's check after a change, with
+  ``A_BIST_EN`` three edges late, and the 512x64 check before a change,
+  with the memory test's drain and leave waits cut to one cycle)
+
 Case files
 ----------
 
@@ -351,7 +372,10 @@ the kit's models.
 
 The models also fail a run on a pin rule broken at a clock edge, from
 the eighth cycle on, because gate-level runs start from random
-flip-flops:
+flip-flops. The kit's operation table makes every state of the
+unselected port a no-operation, so only that port's memory enable is
+judged. Its read and write enables can hold a test request for one edge
+after a reset in the memory test.
 
 .. list-table:: Pin rules checked by the memory models
    :header-rows: 1
@@ -361,9 +385,9 @@ flip-flops:
    * - ``A_REN`` and ``A_WEN`` never high together (the specification's
        rule; the kit itself reads the new word)
      - mutant 106, in ``test=config``
-   * - no functional enable while ``A_BIST_EN`` selects the test port
+   * - ``A_MEN`` low while ``A_BIST_EN`` selects the test port
      - a copy with ``A_BIST_EN`` tied high
-   * - no test enable while the function port is selected
+   * - ``A_BIST_MEN`` low while the function port is selected
      - a copy with ``A_BIST_EN`` tied low
    * - no access in the cycle before or after a change of ``A_BIST_EN``
        (the kit's rule)
