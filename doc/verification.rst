@@ -52,9 +52,15 @@ sign-off allows twelve runs, and all twelve are used.
    * - ``reset``
      - resets in mid-traffic at the minimum length, an access in the
        first cycle after release, a reset in the cycle of a coefficient
-       write followed by a read-back of other words, then a reset with a
-       beat waiting through it, the same through the test-mode bypass
-       (see Test mode), and traffic in functional mode again
+       write followed by a read-back of other words, three resets of four
+       cycles whose edge ``e3`` or ``e4`` meets a line-buffer read of the
+       morphology, each followed by a strip checked in full, resets of
+       eight and four cycles in write cycles 39 and 5 of two memory tests
+       started one after the other, each followed by a ``BIST_STATUS``
+       read, then a memory test, a coefficient reload and a strip checked
+       in full, then a reset with a beat waiting through it, the same
+       through the test-mode bypass (see Test mode), and traffic in
+       functional mode again
    * - ``backpressure``
      - 512-pixel window and random ``cls_ready``, ``tile_ready`` low from
        line 60 until the morphology stalls on a pending tile in line 67 and

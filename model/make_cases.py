@@ -758,6 +758,17 @@ def bist(hidden_units):
     return run
 
 
+# Reset waits after the eos of a strip of six lines of 16, in its zero lines.
+# Each puts a line-buffer read on edge e3 or e4 of the reset: a class read on
+# e4, a class read on e3 with a mask read on e4, and a mask read on e3.
+LINE_BUFFER_RESET_WAITS = (38, 39, 40)
+
+# Odd cycles k of the memory test, and reset lengths. The reset wait counts
+# from the edge A that accepts the start, so e1 = A + k + 1 falls in a cycle
+# in which the test writes.
+MEMORY_TEST_RESETS = ((39, 8), (5, 4))
+
+
 def reset(hidden_units):
     run = Run("reset", 0, seed=71, hidden_units=hidden_units)
     run.setup(0, 64, columns=range(128))
@@ -798,6 +809,32 @@ def reset(hidden_units):
     run.write(stowe.WIN_START, 64)
     run.write(stowe.WIN_WIDTH, 64)
     run.strip(2, 64)
+
+    def reconfigure():
+        run.configure(scenes.default_registers(hidden_units))
+        run.write(stowe.WIN_START, 0x40)
+        run.write(stowe.WIN_WIDTH, 16)
+
+    # Reset while the morphology reads its line buffers
+    run.write(stowe.WIN_START, 0x40)
+    run.write(stowe.WIN_WIDTH, 16)
+    for wait in LINE_BUFFER_RESET_WAITS:
+        run.strip(6, 16)
+        run.reset(wait=wait, pulse=4)
+        reconfigure()
+        run.strip(6, 16)
+
+    # Reset in write cycles of two memory tests, then test, reload and use
+    run.drain()
+    for cycle, pulse in MEMORY_TEST_RESETS:
+        run.bist()
+        run.reset(wait=cycle + 1, pulse=pulse)
+        run.read(stowe.BIST_STATUS)
+    run.bist()
+    run.read(stowe.BIST_STATUS)
+    run.load(range(0x50))
+    reconfigure()
+    run.strip(6, 16)
 
     # Reset through the synchronizer and then through the test-mode bypass,
     # each with a beat waiting, then use the block again
