@@ -530,7 +530,8 @@ When settings take effect
 
 Every register write is applied in stream order: every pixel accepted
 before a write uses the old values and every pixel after it the new
-ones. No write waits for earlier pixels to finish. A write to ND_TEST,
+ones. No write waits for earlier pixels to finish, except a memory-test
+start with no strip open (see Memory test). A write to ND_TEST,
 TREE_NODE, TREE_LEAF, HIDDEN_WEIGHT, HIDDEN_BIAS, OUTPUT_WEIGHT,
 OUTPUT_WEIGHT_HIGH, OUTPUT_BIAS, COEF_STAGE_LOW, COEF_STAGE_HIGH,
 COEF_RAW, CLOUD_CLASSES or DROP_THRESHOLD, or to a read-only or
