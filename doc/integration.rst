@@ -13,13 +13,13 @@ This is release 1.5.1: the layout of release 1.5 with one change made in
 the metal layers alone. Every figure below comes from the changed layout
 (DEF sha256 6983983e...), built by ``make signoff`` from a clean
 checkout of commit cc8c58e (run 35 in the layout runs) and again from
-one of commit d0ef266 (run 37, the same layout and figures), and
-measured on it by the sign-off's checks and by ``make handoff``, which
-built the package from a clean checkout of commit d0ef266 with the same
-layout, byte for byte in its DEF (run 38, whose files equal those of run
-36 at commit e8064b1 but for the commit named, the power runs' times and
-bench checksum, and the GDS date records). The manifest names the layout
-and the commit of every file.
+ones of commits d0ef266 and 0769c6e (runs 37 and 39, the same layout
+and figures), and measured on it by the sign-off's checks and by
+``make handoff``, which built the package from a clean checkout of
+commit d0ef266 with the same layout, byte for byte in its DEF (run 38,
+whose files equal those of run 36 at commit e8064b1 but for the commit
+named, the power runs' times and bench checksum, and the GDS date
+records). The manifest names the layout and the commit of every file.
 
 Release 1.5 carries 48 groups of spare cells and an 8-bit metal
 revision, so that a later fix can be made without new base masks (the
@@ -654,7 +654,7 @@ extraction, which uses another extraction engine.
 Open points
 -----------
 
-The whole sign-off of this layout (run 37) passes every check but one
+The whole sign-off of this layout (run 39) passes every check but one
 goal, DRC and LVS with the kit's decks, the frozen check of the change
 and a mutant score of 26 of 30 included, and every own check of the
 project, with a setup slack of 0.151 ns in func at the slow corner and a

@@ -614,7 +614,8 @@ reset alone must clear every register. A copy of the changed RTL whose
 ``drop_disable`` has no reset and is still clocked fails ``test=reset``
 at the read-back (0x180 against 0x080), and a case of no period fails
 the command's check. With it the change's sign-off catches its mutant
-12 and scores 26 of 30 and 18 of 20, as release 1.5's does (run 37).
+12 and scores 26 of 30 and 18 of 20, as release 1.5's does (runs 37
+and 39).
 
 ``make eco-bench``, part of ``make ci``,
 runs the sign-off's design and bench checks on the copy, and the

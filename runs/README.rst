@@ -361,3 +361,12 @@ area with macros as the layout reports it.
      - none
      - 0, 0
      - 2,163,225
+   * - :doc:`39 <39_signoff>`
+     - 0769c6e
+     - GDS, whole sign-off and own checks of releases 1.5 and 1.5.1 with the added reset cases
+     - 0.151
+     - 0
+     - 0.085
+     - none
+     - 0, 0
+     - 2,163,225
