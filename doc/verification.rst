@@ -214,17 +214,40 @@ read-ahead's invalidation rule) read history flip-flops that the reset
 clears, outside synthesis. The clock gates pass two edges before the
 reset acts, so a history kept by ``$past`` would carry an access that
 the reset cut short into the first check after it. Each was seen to fail
-on a damaged copy, except for these three, which were not, and which
-share their history with a check that was:
+on a damaged copy:
 
-- ``morphology: class word used before its capture`` and ``mask word
-  late`` (seen: ``class word late`` with the class buffer's
-  ``rdata_valid`` held low, and ``mask word used before its capture``
-  with the mask read moved to position 7)
-- ``sram_256x32: access within two cycles before a change of
-  A_BIST_EN`` (seen: the same wrapper's check after a change, with
-  ``A_BIST_EN`` three edges late, and the 512x64 check before a change,
-  with the memory test's drain and leave waits cut to one cycle)
+.. list-table:: Assertions with a reset-cleared history
+   :header-rows: 1
+
+   * - assertion
+     - seen failing on
+   * - ``morphology: class word late``
+     - ``rdata_valid`` of the 256x32 wrapper held low (``strips``)
+   * - ``morphology: mask word late``
+     - the mask buffer's ``rdata_valid`` tied low in the morphology
+       (``strips``)
+   * - ``morphology: class word used before its capture``
+     - the class read moved from slot position 4 to 6 (``strips``)
+   * - ``morphology: mask word used before its capture``
+     - the mask read moved from slot position 5 to 7 (``strips``)
+   * - ``sram_256x32: capture not two edges after its access``
+     - the capture taken one edge after the access (``strips``)
+   * - ``sram_512x64: capture not two edges after its access``
+     - the capture taken one edge after the access (``workload``)
+   * - ``sram_256x32: access within two cycles before a change of
+       A_BIST_EN``
+     - the memory test's drain and leave waits cut to one cycle, with
+       the 512x64 checks of a change taken out (``bist``)
+   * - ``sram_256x32: access within two cycles after a change of
+       A_BIST_EN``
+     - ``A_BIST_EN`` three edges late (``bist``)
+   * - ``sram_512x64: access before a change of A_BIST_EN``
+     - the memory test's drain and leave waits cut to one cycle
+       (``bist``)
+   * - ``coef_prefetch: pixel taken behind an invalidation or a
+       read-back``
+     - an invalidation in the cycle after every accepted pixel
+       (``strips``)
 
 Case files
 ----------
